@@ -122,8 +122,11 @@ register stages on ``l2_clk``. The block does not interpret it.
    ``fill_out_ctrl``    out   16    ``fill_in_ctrl`` of that beat
    ==================== ===== ===== =========================================
 
-A beat presented on ``fill_in_*`` at rising edge e of ``l2_clk`` appears on
-``fill_out_*`` after edge e+2 and is held until edge e+3.
+A beat sampled on ``fill_in_*`` at rising edge e of ``l2_clk`` is in the
+first stage after edge e, in the second stage after edge e+1, and is driven
+on ``fill_out_*`` from edge e+1 until edge e+2. The receiver samples it at
+edge e+2.
+
 ``fill_out_data`` and ``fill_out_ctrl`` keep their last value while
 ``fill_out_valid`` is 0. Their value is then undefined for verification.
 
@@ -175,8 +178,11 @@ and must have ``wr`` = 1. A store reads ``src0`` (address) and ``src1``
 (data) and writes nothing (``wr`` = 0). ``long`` is ignored on a memory
 operation. ``mem`` is only allowed in slots 0 and 1, so a group holds at
 most two memory operations; slot 0 uses load port 0 and slot 1 load port 1.
-Two valid slots of one group never write the same register. Decode
-guarantees these rules; the block does not check them.
+Two valid slots of one group never write the same register. The memory
+operations of a group take effect in slot order, and a group never holds a
+load in slot 0 together with a store in slot 1, because the store would
+write before a replay of the load that missed. Decode guarantees these
+rules; the block does not check them.
 
 Predicate 0 is the constant true predicate. It is never pending, deferred
 or held, and a write to it is discarded.
@@ -270,8 +276,10 @@ d+1. A value presented on an input in cycle t is sampled at the rising
 edge that ends cycle t.
 
 A group or configuration packet transferred on the bundle input in cycle a
-can be decided no earlier than cycle a+5, so it leaves the issue port no
-earlier than cycle a+6. With no stall, transfers in consecutive cycles leave
+can be decided no earlier than cycle a+3, so it leaves the issue port no
+earlier than cycle a+4. When the bundle buffer, the decision stage and the
+replay queue are empty, it is decided in cycle a+3 unless a stall rule of
+section 4.5 applies. With no stall, transfers in consecutive cycles leave
 the issue port in consecutive cycles.
 
 4.2 Scoreboard state
@@ -336,7 +344,8 @@ A wakeup frees every tracker entry with that tag. A wakeup presented in the
 same cycle as a miss report with the same tag is seen by that miss, whose
 load is then treated as already filled. The data cache must not report a
 miss on a tag whose wakeup it sent in an earlier cycle without a miss
-reported on that tag since.
+reported on that tag since. A miss on a tag after its wakeup is a new
+miss, which the data cache answers with another wakeup.
 
 4.4 Captures
 ------------
@@ -381,7 +390,9 @@ pending, then takes effect at the end of its decision cycle and is
 dropped. It does not appear on the issue port.
 
 A **replay candidate** is present when the next entry in replay order
-(section 4.6) is replayable and has been read ahead. It is:
+(section 4.6) is replayable and has been read ahead. No replay candidate is
+present in the cycle in which the miss of a replayed load is processed,
+nor until the read-ahead has been refilled (section 4.6). It is:
 
 1. Stalled if any operand of any valid slot is pending.
 2. Stalled if it holds a store and a load was issued, new or replayed,
@@ -453,7 +464,8 @@ Otherwise, without contention from other replays, the latency is at most
 5 cycles: the entry is read in cycle 1, the read-ahead register is loaded
 in cycle 2, its operands are looked up in cycle 3 and it is decided in
 cycle 4. Queue writes take priority over the read, so each write in cycles
-1 to 3 adds one cycle. The specified bound is 6 cycles.
+1 to 3 adds one cycle. Such writes, and replays of older entries, are
+contention. The specified bound of 6 cycles applies without contention.
 
 4.7 Protocol errors
 -------------------
@@ -464,7 +476,9 @@ The following inputs are protocol errors. Each is ignored and sets
 - A ``wb_`` wakeup for a register that is not pending by a long-latency
   operation.
 - ``ld_miss[p]`` = 1 in a cycle with no load report due on port p.
-- A fill wakeup whose tag has no outstanding miss.
+- A fill wakeup whose tag has no outstanding miss. A tag is outstanding
+  from its first miss report, tagged or untagged (section 4.6), until its
+  wakeup, so the fill of an untagged miss is not an error.
 
 4.8 Status
 ----------
@@ -481,19 +495,19 @@ two-stage synchronizer on its own clock. Either reset can be applied alone.
 
 .. table:: Reset behaviour
 
-   ============== ========== =================================================
-   Reset          Minimum    Effect
-   ============== ========== =================================================
-   ``core_rst_n`` 4 cycles   ``bnd_ready``, ``iss_valid`` fall at once. All
-                  of         issue state is cleared: buffer, decision stage,
-                  ``core_clk`` scoreboard, history, queue, tracker,
-                             configuration registers and ``sts_error``. The
-                             fill pass-through is unaffected.
-   ``l2_rst_n``   4 cycles   ``fill_out_valid`` falls at once. Both fill
-                  of         stages are emptied and beats presented during
-                  ``l2_clk`` reset are dropped. The issue logic is
-                             unaffected.
-   ============== ========== =================================================
+   ============== =============== =============================================
+   Reset          Minimum length  Effect
+   ============== =============== =============================================
+   ``core_rst_n`` 4 ``core_clk``  ``bnd_ready`` and ``iss_valid`` fall at once.
+                  cycles          All issue state is cleared: buffer, decision
+                                  stage, scoreboard, history, queue, tracker,
+                                  configuration registers and ``sts_error``.
+                                  The fill pass-through is unaffected.
+   ``l2_rst_n``   4 ``l2_clk``    ``fill_out_valid`` falls at once. Both fill
+                  cycles          stages are emptied and beats presented during
+                                  reset are dropped. The issue logic is
+                                  unaffected.
+   ============== =============== =============================================
 
 After ``core_rst_n`` rises, ``bnd_ready`` rises at the second or third
 rising edge of ``core_clk``, and the bundle input accepts a transfer in the

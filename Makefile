@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of Kallavesi-ISU
+# ----------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+TOP     := kallavesi_isu
+CONFIG  := signoff/$(TOP).toml
+THREADS ?= 8
+
+export THREADS
+
+.PHONY: all test bench mutants model signoff clean
+
+all: place
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+model:
+	$(MAKE) -C model
+
+# ============================================================================
+# Implementation
+# ============================================================================
+
+include flow/flow.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+test:
+	bash scripts/ci_test.sh
+
+clean:
+	rm -rf build/flow build/signoff build/platform

@@ -1,0 +1,318 @@
+=====================================
+Kallavesi-ISU design review record
+=====================================
+
+The plan of Kallavesi-ISU, which became its block specification, was
+reviewed against the requirements before design work began, and the replay
+and ordering rules were reviewed again once the interface had been fixed.
+Each finding below is a concrete case that failed, with the fix as it now
+stands in the Kallavesi-ISU interface specification or the Kallavesi-ISU
+block specification, and the test or run that covers it.
+
+Testbench runs are named as in the block specification, section 8. The
+message model and the cycle model are the Murphi models run by
+``make model``. A row stays open until its covering test or run has passed
+on the current design.
+
+1. Plan review
+==============
+
+1.1 Ordinary operation
+----------------------
+
+The findings on ordinary operation are listed below.
+
+.. list-table:: Ordinary operation
+   :header-rows: 1
+   :widths: 5 38 9 30 12 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - Load A writes r1 and misses. Group B loads r2 from r1+8 and is
+       deferred. A's fill returns, B replays and its load misses on a line
+       that was never requested. The plan treated that miss as an error,
+       so r2 stayed pending and the core hung.
+     - serious
+     - A replayed load may miss. Its entry is rewritten in place and
+       replay order returns to it (interface, section 4.6).
+     - ``chained_misses``, message model
+     - open
+   * - O2
+     - With one miss outstanding, the next group reads the deferred r1 and
+       five ready sources. Only four sources could be captured, so issue
+       stalled for the whole fill with 15 tracker entries free.
+     - serious
+     - Only the address sources of the two memory slots are captured, at
+       fixed positions. Other ready sources become held, which defers a
+       later writer (interface, sections 2.4 and 4.5).
+     - ``hazards``
+     - open
+   * - O3
+     - The queue holds A (miss on r1), E (r1 <- r1+4), B (miss on r2) and
+       F (r1 <- r2+1). After A and E replayed, r1 was marked clear and a
+       new group read E's value instead of F's.
+     - serious
+     - Deferred and held marks name the youngest writer or reader, and a
+       replay clears only the marks that name it (interface, sections 4.2
+       and 4.5).
+     - ``hazards``, cycle model
+     - open
+   * - O4
+     - A load group on the issue port in cycle 10 misses and is queued in
+       cycle 14, the same cycle in which a deferred group and another
+       group's captures are written to the single-port macros. The
+       three-entry history also overflowed.
+     - serious
+     - A five-cycle history, with every queue write in cycle d+5, in
+       decision order, at most one per cycle (interface, section 4.6).
+     - ``random`` with a one-write-per-cycle assertion, cycle model
+     - open
+   * - O5
+     - Every group carries two loads. Reserving tracker entries for the six
+       loads in flight stalled issue with 9 of 16 entries in use, and with
+       N = 8 from the first miss.
+     - serious
+     - No reservation. A miss that finds the tracker full is queued
+       untagged and replays once an entry is free (interface, sections 4.5
+       and 4.6).
+     - ``tracker_full``
+     - open
+   * - O6
+     - The queue head's own destination is deferred by its own miss, so
+       the head could be neither issued nor deferred.
+     - minor
+     - A replay candidate checks pending marks only (interface,
+       section 4.5).
+     - ``replay_latency``, ``chained_misses``
+     - open
+   * - O7
+     - Selecting 4 of 18 sources for capture needs 12 bits that the header
+       does not have.
+     - minor
+     - Fixed capture positions and four ``capture_valid`` bits in the
+       header (interface, sections 2.1 and 2.4).
+     - ``replay_latency``
+     - open
+   * - O8
+     - Queue-write contention was stated as C+1 cycles, but it lasts L+1
+       cycles or more.
+     - minor
+     - Stated as L+2 cycles, with one cycle of delay per queue write
+       (block specification, section 7, and interface, section 4.6).
+     - ``replay_latency``
+     - open
+
+1.2 Limits, errors and mode changes
+-----------------------------------
+
+The findings on limits, errors and mode changes are listed below.
+
+.. list-table:: Limits, errors and mode changes
+   :header-rows: 1
+   :widths: 5 38 9 30 12 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - Both loads of one group miss, to lines A and B. A's fill made the
+       entry replayable, and B's load missed again.
+     - serious
+     - An entry is replayable only when none of its tagged misses is
+       outstanding (interface, section 4.6).
+     - ``chained_misses``
+     - open
+   * - L2
+     - With 255 of 256 entries in use, a deferred group takes the last
+       entry while a miss decided two cycles earlier still needs one.
+     - serious
+     - The queue-full stall counts every group of the last five cycles
+       that may need an entry (interface, section 4.5).
+     - ``queue_full``
+     - open
+   * - L3
+     - A second load to line T is reported as a miss in the same cycle as
+       T's fill wakeup. The wakeup missed the new tracker entry and the
+       queue blocked for good.
+     - serious
+     - A wakeup in the same cycle as a miss with its tag is seen by that
+       miss, and the data cache must not report a miss on a tag whose
+       wakeup it has already sent (interface, section 4.3).
+     - ``offsets``, message model
+     - open
+   * - L4
+     - ``core_rst_n`` falls. The second synchronizer flop had become a
+       scan flop without reset, ``bnd_ready`` stayed high for two more
+       edges, and two groups were accepted and lost.
+     - serious
+     - Asynchronous-clear synchronizers outside the scan replacement, and
+       ``bnd_ready``, ``iss_valid`` and ``fill_out_valid`` gated by the
+       synchronized reset (interface, section 5, and block specification,
+       section 4.2).
+     - ``reset_core``, ``reset_l2``
+     - open
+   * - L5
+     - A fill stage gated by the incoming valid keeps its own valid flop at
+       1 and repeats the last beat.
+     - minor
+     - Valid flops are never gated, only data flops (interface,
+       section 1.5, and block specification, section 4.3).
+     - ``reset_l2``, ``random``
+     - open
+
+1.3 Budgets
+-----------
+
+The findings on area, pins, timing and power are listed below.
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 5 38 9 30 12 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - 529 fill pins in 25 um put a pin every 0.095 um on each of M5 and
+       M7, closer than two M7 tracks, which leaves no free track.
+     - serious
+     - A 40 um span with pins alternating on M5 and M7, and the fill clock
+       and reset beside it (block specification, section 5.3).
+     - floorplan check in CI, placement run
+     - open
+   * - B2
+     - The issue core held 34,600 cells in 6,640 um2, 84% locally.
+     - serious
+     - Narrower bundle column and east strip, with the history and queue
+       logic beside the macro rows, for about 45% locally (block
+       specification, section 5.2).
+     - placement run
+     - open
+   * - B3
+     - The one-cycle decision loop takes about 1,250 ps at SS in RVT
+       (880 ps all SLVT) against 915 ps available.
+     - serious
+     - Operand states are looked up one cycle early and registered, and
+       the decision cycle only corrects them by compares (block
+       specification, sections 2.2 and 2.3).
+     - placement run, signoff timing
+     - open
+   * - B4
+     - Using the tracker match in the decision cycle adds about 325 ps to
+       the loop.
+     - serious
+     - The match is registered first, for a latency of 3 cycles with the
+       entry read ahead and 5 without (block specification, sections 2.3
+       and 7, and interface, section 4.6).
+     - ``replay_latency``, signoff timing
+     - open
+   * - B5
+     - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
+       the stock style.
+     - serious
+     - M5 straps over every macro, full-width M8 and M9 straps over the
+       rows, feed points spread under the bumps, and the 2% shared between
+       the mesh and the lower layers (block specification, section 5.4).
+     - signoff ir
+     - open
+   * - B6
+     - The cell estimate left out about 7,700 hold and scan buffers.
+     - minor
+     - Included in the estimate (block specification, section 1).
+     - placement run
+     - open
+   * - B7
+     - SRAM clock pins hung on leaf nets after clock tree synthesis add
+       about 45 ps to those leaves.
+     - minor
+     - Each SRAM clock pin gets its own buffer on the nearest branch before
+       skew and hold repair (block specification, section 4.4).
+     - clock tree report
+     - open
+
+2. Review of the replay and ordering rules
+==========================================
+
+The cases of the second review are listed below.
+
+.. list-table:: Replay and ordering rules
+   :header-rows: 1
+   :widths: 5 38 9 30 12 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A store issues while an older load is still in the history and then
+       misses, or a load issues while an older store waits in the replay
+       queue. Memory sees the two out of program order.
+     - serious
+     - A group with a store stalls when a load issued in any of the last
+       five cycles. A group with a load is deferred while a queued group
+       holds a store, and a group with a store while a queued group holds
+       any memory operation (interface, section 4.5).
+     - ``memorder``
+     - open
+   * - S2
+     - A load guarded by p3 misses. Before its miss is known, a younger
+       group writes p3 false. The replayed load reads the new p3 and is
+       squashed, so its destination is never written.
+     - serious
+     - A group queued by a miss has the guards of its missing loads
+       replaced by predicate 0 (interface, section 4.6).
+     - ``hazards``
+     - open
+   * - S3
+     - Group A is deferred in cycle d-1 and reads r5 without a capture.
+       Group B, decided in cycle d, writes r5. B's early lookup did not see
+       the held mark and the correction compared destinations only, so B
+       issued and overwrote r5 before A replayed.
+     - serious
+     - The decision sees every update of the previous cycle (interface,
+       sections 4.2 and 4.5). The correction compares the candidate's
+       destinations with the uncaptured sources and guards of the group
+       deferred one cycle before (block specification, section 2.3).
+     - ``hazards``, cycle model
+     - open
+   * - S4
+     - Replayed load A writing r1 misses again. Replayed group B reads r1
+       and stalls on its pending mark. The miss report clears the mark, and
+       B, which checks pending marks only, issues with a stale r1.
+     - serious
+     - The miss of a replayed load is processed in cycle d+5, the entries
+       read ahead are discarded, no replay is decided in cycles d+5 to d+8,
+       and replay order returns to A (interface, section 4.6).
+     - ``chained_misses``, cycle model
+     - open
+   * - S5
+     - Replayed loads A and B, decided in consecutive cycles, both miss.
+       A's miss returns replay order to A, then B's miss moves it on to B,
+       and A is never replayed.
+     - serious
+     - Replay order returns to the oldest queued entry and never passes an
+       older one (interface, section 4.6).
+     - ``chained_misses``, message model
+     - open
+   * - S6
+     - With the tracker full, a miss is queued untagged. Its fill wakeup
+       finds no tracker entry and sets ``sts_error`` in normal operation.
+     - serious
+     - A fill wakeup is an error only when no miss, tagged or untagged, is
+       outstanding on its tag (interface, section 4.7). The block keeps one
+       outstanding bit per tag (block specification, section 1).
+     - ``tracker_full``, ``config_errors``
+     - open

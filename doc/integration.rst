@@ -1,0 +1,177 @@
+==================================
+Kallavesi-ISU integration notes
+==================================
+
+Kallavesi-ISU is delivered as a flat hard block, ``kallavesi_isu``, with
+one instance per core. It sits between decode on its west side and the
+execute units and data cache on its east side, and the 512-bit fill bus
+from the L2 to the data cache passes through it from north to south. The
+port behaviour is given in the Kallavesi-ISU interface specification. These
+notes give what is needed to place and connect the block in the SoC.
+
+1. Instance
+===========
+
+The module is ``kallavesi_isu`` with the ports of the interface
+specification, section 1, and no parameters. The planned core is about
+190 x 136 um, wide east-west (Kallavesi-ISU block specification,
+section 5.1). The exact outline, the measured area and the pin positions
+are those of the LEF view and of the record of the routed run in runs/.
+
+The block contains twelve SRAM macros (``fakeram_256x64`` and
+``fakeregfile_64x64``). It contains no instance of the withdrawn shapes
+``fakeram7_256x256`` and ``fakeram_256x128``, and it builds only on a kit
+copy from which they are removed.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+The block takes the two clocks below. They are asynchronous to each other,
+and no path inside the block joins them. Even if the SoC derives both from
+one source, the block assumes no phase relation between them.
+
+.. table:: Clocks
+
+   ============ ================= =========== ===============================
+   Clock        Functional        Shift       Ports timed against it
+   ============ ================= =========== ===============================
+   ``core_clk`` 900 MHz, 1,111 ps 100 MHz     ``bnd_``, ``iss_``, ``wb_``,
+                                              ``ld_``, ``opc_``, ``sts_``
+   ``l2_clk``   450 MHz, 2,222 ps 100 MHz     ``fill_in_``, ``fill_out_``
+   ============ ================= =========== ===============================
+
+Each clock must be supplied at the block's own clock pin, and the fill
+ports are timed against ``l2_clk`` at that pin. The clock insertion delay
+of each clock and the skew of the registers behind the ports are taken
+from the record of the routed run in runs/. The SoC clock tree should
+balance the block's clock pins against that insertion delay, because the
+port budgets count from the mean clock arrival at the block's registers.
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``l2_rst_n`` are active low, assert asynchronously and
+are released through a synchronizer inside the block. Either can be
+applied alone, and neither disturbs the other domain. The minimum length
+of each is 4 cycles of its own clock (interface specification, section 5).
+The reset pins need not be synchronized outside the block.
+
+While ``core_rst_n`` is asserted, and for two cycles after it rises, the
+execute feedback ports (``wb_``, ``ld_``, ``opc_``) must be idle. The
+interface specification, section 5, gives the first cycle in which each
+port accepts a transfer again.
+
+In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to
+0.
+
+3. Port timing budgets
+======================
+
+The budgets below are the specification's limits. An input budget is the
+latest arrival at the pin, counted from the mean clock arrival at the
+block's registers. An output budget is the time that the logic outside
+needs after the pin, before the next edge. The earliest input change and
+the earliest use of an output are at 0 ps. Each input is modelled as
+driven by ``BUFx4_ASAP7_75t_R`` and each output as driving 5 fF.
+
+.. table:: Port timing budgets, functional mode
+
+   ============================ ========== ========= =============== ================
+   Ports                        Clock      Direction Budget outside  Inside the block
+                                                     (ps)            (ps)
+   ============================ ========== ========= =============== ================
+   ``bnd_valid``, ``bnd_data``  core_clk   in        450             661
+   ``bnd_ready``                core_clk   out       450             661
+   ``iss_``                     core_clk   out       400             711
+   ``sts_``                     core_clk   out       400             711
+   ``wb_``                      core_clk   in        610             501
+   ``ld_``                      core_clk   in        610             501
+   ``opc_``                     core_clk   in        500             611
+   ``fill_in_``                 l2_clk     in        1,000           1,222
+   ``fill_out_``                l2_clk     out       900             1,322
+   ============================ ========== ========= =============== ================
+
+The inside column is the period less the outside budget, before
+uncertainty and OCV. In shift mode both clocks run at 10 ns and every
+port has 3.0 ns outside, in and out. The clock, reset and test pins are
+modelled with the same driver and load.
+
+4. Pin sides
+============
+
+The pins are placed by data flow, and the fill bus passes straight
+through. The ports are on the edges below.
+
+.. table:: Pin sides
+
+   ====== ================================================ ===== ============
+   Edge   Ports                                            Pins  Layers
+   ====== ================================================ ===== ============
+   North  ``fill_in_``, ``l2_clk``, ``l2_rst_n``           531   M5, M7
+   South  ``fill_out_``, ``core_clk``, ``core_rst_n``      531   M5, M7
+   East   ``iss_``, ``opc_``, ``wb_``, ``ld_``, ``sts_``   851   M4, M6
+   West   ``bnd_``, ``scan_en``, ``test_mode``,            276   M6
+          ``scan_in``, ``scan_out``
+   ====== ================================================ ===== ============
+
+The fill pins lie in ascending bit order from west to east, over a 40 um
+span, at the same x on the north and south edges. The L2 side above and
+the data cache below should be aligned to that span, which keeps the SoC's
+fill wires straight. On the east edge ``iss_group`` is at the north end,
+the ``wb_``, ``ld_`` and ``sts_`` pins are in the middle, and
+``iss_operand`` and ``opc_data`` are at the south end. The SoC routes
+signals to the block on M1 to M7 only, because M8 and M9 carry power.
+
+5. Scan
+=======
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chain 7 holds the ``l2_clk`` flops and chains 0 to 6 the ``core_clk``
+flops. No chain crosses a clock domain. The chain lengths are taken
+from the record of the routed run in runs/.
+
+``scan_en`` = 1 shifts the chains and opens every clock gate.
+``test_mode`` = 1 bypasses both reset synchronizers, so each reset follows
+its pin during test. Shift runs at 100 MHz on both clocks with the budgets
+of section 3.
+
+6. Power
+========
+
+VDD and VSS are pins on M9, placed at the feed points of an assumed bump
+map (block specification, section 5.4). Every M9 pin of each rail must be
+connected to the SoC grid.
+
+The static IR drop limit is 2% per rail, and it applies inside the block,
+from its M9 pins down to the cell and macro rails. The drop of the SoC grid
+and the package up to those pins adds to it, so the chip's total budget
+must be shared out between the levels with the block's 2% as its own
+share. The IR analysis takes 4 mW for each ``fakeram_256x64`` and 2 mW for
+each ``fakeregfile_64x64``. The block's power and its measured drop are
+taken from the record of the routed run in runs/.
+
+7. Hand-off views
+=================
+
+``make handoff`` builds the views below from the routed database.
+
+.. table:: Hand-off views
+
+   ========== ================================================================
+   View       Content
+   ========== ================================================================
+   GDS        Layout of the routed block
+   LEF        Abstract with outline, pins, routing obstructions on M1 to M7
+              and supply pins on M9
+   Liberty    Timing model of the block at the slow, fast and typical
+              corners
+   Netlist    Verilog of the routed block, with scan chains and clock gates
+   SPEF       Parasitics extracted from the routed block
+   SDC        Constraints of the functional and shift modes
+   ========== ================================================================
+
+Every timing and power figure of the block that passes through a macro
+is an estimate, because the macros have only a typical Liberty view.

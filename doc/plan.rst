@@ -1,0 +1,536 @@
+=================================
+Kallavesi-ISU block specification
+=================================
+
+Kallavesi-ISU is the issue unit of one core of the six-slot VLIW DSP. It
+takes decoded issue groups from decode into a 64-entry bundle buffer,
+checks all 24 operands of the next group against a scoreboard in one cycle,
+and issues the group whole, stalls it, or defers it when it depends on a
+load miss. Deferred groups, and groups whose loads missed, are kept in a
+256-entry replay queue and replay in order, one per cycle, once their fills
+have returned. The block is implemented flat on ASAP7 at 900 MHz with about
+50,000 cells and twelve SRAM macros, and it carries the 512-bit fill bus
+from the L2 to the data cache through two register stages from its north
+edge to its south edge.
+
+What the block does at its ports is specified in the Kallavesi-ISU
+interface specification. This document gives its structure, memories,
+clocks, floorplan and budgets, and the reasons for them.
+
+1. Units
+========
+
+The units and their state are listed below. The cell counts are planning
+estimates that the first synthesis replaces.
+
+.. table:: Units and their state
+
+   ========================= ============================================= ================================= ===========
+   Unit                      Function                                      Main state                        Est. cells
+   ========================= ============================================= ================================= ===========
+   Bundle input and buffer   Registers ``bnd_data``, writes it into the    Input register I and prefetch     2,000
+                             bundle buffer, reads groups in order into     register P (2 x 256 flops),
+                             P                                             7-bit pointers
+   Decision stage            Group register G, replay register R, early    G 256, R 2 x 512, registered      10,000
+                             operand lookup, outcome issue, stall or       operand states
+                             defer
+   Scoreboard                Pending, deferred and held marks for 128      About 4,800 flops                 20,000
+                             general and 64 predicate registers, with
+                             load tag and youngest writer and reader
+   Miss tracker              One entry per outstanding load miss,          16 x 20 flops, 32 outstanding     1,600
+                             outstanding bit per fill tag                  tag bits
+   Replay queue              Bundle queue and operand store control,       256 x 4 status flops, history     7,000
+                             entry status, pointers, issue history         5 x 516 flops
+   Issue output              Output register O beside the east edge        About 520 flops                   1,200
+   Configuration and status  ``TRACKER_LIMIT``, ``QUEUE_LIMIT``,           Small                             500
+                             ``sts_`` outputs
+   Fill pass-through         Two 529-bit register stages on ``l2_clk``     1,058 flops                       1,800
+   Hold and clock buffers    About five hold buffers per macro input,                                        8,000
+                             scan hold buffers, clock trees
+   ========================= ============================================= ================================= ===========
+
+The sum is about 52,000 cells with 16 tracker entries. The entry count N
+may lie between 8 and 24 and is set from the first synthesis so that the
+total comes nearest the planned 50,000. Each entry costs about 100 cells.
+
+The outstanding tag bits record every fill tag reported with a miss,
+whether or not the miss found a free tracker entry. A fill wakeup clears
+its bit. A wakeup is a protocol error only when its bit is clear
+(Kallavesi-ISU interface specification, section 4.7). The fill of an
+untagged miss is therefore never reported as an error.
+
+2. Pipeline
+===========
+
+2.1 New groups
+--------------
+
+A group passes the stages below. Cycle a is the cycle of its transfer on
+the bundle input and cycle d its decision cycle.
+
+.. table:: Pipeline of a new group
+
+   =========== ============================================================
+   Cycle       Stage
+   =========== ============================================================
+   a           ``bnd_data`` sampled into I
+   a+1         I written into the bundle buffer
+   a+2         Read address applied to the bundle buffer
+   a+3         Read data loaded into P
+   a+4         Early operand lookup for the group in P, group moved to G
+   a+5 = d     Decision
+   d+1         Group in O, on the ``iss_`` outputs
+   d+1 to d+5  Issue history, captures from ``opc_`` stored in d+4
+   d+5         Queue write when deferred or a load missed, tracker update
+   =========== ============================================================
+
+This gives the earliest decision in cycle a+5 that the interface
+specification states in section 4.1. Load reports arrive in cycle
+d+1+L = d+4 and captures in cycle d+1+C = d+3. Both are registered before
+use. The history entry of cycle d+5 then holds everything that the queue
+write needs.
+
+2.2 Decision loop
+-----------------
+
+The decision in cycle d changes the scoreboard that the decision in cycle
+d+1 reads (interface specification, section 4.2). The loop from G's operand
+states through the decision and back to the scoreboard and to G and P must
+therefore close in one period, or dependent groups cannot issue back to
+back.
+
+Without any early lookup the loop contains 24 selections of a register's
+marks out of 128 general or 64 predicate registers, the combination of the
+marks, the AND across six slots, and the stall fanned out to the clock-gate
+enables of G and P and to the bundle buffer's read address. At SS (0.63 V,
+100 C) in RVT this is estimated at about 1,250 ps, and at about 880 ps with
+every cell in SLVT, which the 25% SLVT limit excludes.
+
+The time available is the period less the setup uncertainty and 5% OCV,
+or 1,111 - 35 - 56 = 1,020 ps. The clock-to-output time of the state
+registers and the setup time at the gate enables take about 105 ps of this
+at SS, which leaves about 915 ps for logic. The loop without early lookup is therefore
+about 335 ps, or 37%, too long, and no cell choice recovers it.
+
+2.3 Early operand lookup
+------------------------
+
+The register selection is moved one cycle ahead of the decision. In cycle
+d-1 the marks of every operand are looked up and registered for two
+groups. One is the group in P, which becomes the candidate if G moves
+on, and the other is the group in G, which stays the candidate if it
+stalls. For the replay register R the pending marks of the head and the
+next entry are looked up in the same way, because a replay candidate
+checks pending marks only.
+
+The registered states miss the updates made at the end of cycle d-1. In
+the decision cycle they are corrected by 8-bit compares whose operands all
+come from registers:
+
+- Every operand of the candidate against the destinations of the group
+  decided in cycle d-1, which are pending (issued long-latency operation
+  or load) or deferred (deferred group).
+- The destinations of the candidate against the sources and guards of the
+  group deferred in cycle d-1 that have no valid capture, which are held.
+- Every operand of the candidate against the registered ``wb_`` wakeups
+  and load reports that were applied to the scoreboard at the end of
+  cycle d-1.
+
+The corrected states are then ANDed across the slots. A new candidate is
+never decided in the cycle after a replay decision (interface
+specification, section 4.5). The marks that a replay clears therefore
+need no correction. The tracker match on a fill wakeup is registered
+before it can select R, because using it in the decision cycle would add
+about 325 ps to the loop.
+
+The stall drives the enables of the clock gates of G and P, not the
+enables of 512 flops, and the 6-bit read address of the four bundle buffer
+macros. G, the scoreboard and the buffer read logic are placed in the west
+part of the issue core, next to the bundle column, to keep these wires
+short.
+
+2.4 Replay
+----------
+
+R holds the queue head and the next entry, read ahead from the eight queue
+macros. This lets replay stream one group per cycle. A replayed group is
+decided from R with priority over G and leaves through the same O
+register. When a
+replayed load misses, the rewrite of its entry is the queue write of cycle
+d+5, and the entries read ahead into R are discarded and read again from
+the new replay position (interface specification, section 4.6).
+
+3. Memories
+===========
+
+3.1 Rebank
+----------
+
+The architecture first used one ``fakeram7_256x256`` each for the bundle
+queue and the operand store. That shape and ``fakeram_256x128`` are
+withdrawn on yield data. Both arrays are rebanked onto
+``fakeram_256x64``, with four macros per array and eight in all. Two 256x256
+macros would have covered 2 x 33.25 x 84.0 = 5,586 um2, and the eight
+256x64 macros cover 8 x 16.72 x 42.0 = 5,618 um2. The area is nearly the
+same, but every queue read and write now uses eight macros at once, which
+cannot sit together.
+
+The flow works on a run-time copy of the platform made at setup, from
+which the LEF, Liberty and Verilog views of ``fakeram7_256x256`` and
+``fakeram_256x128`` are removed. Any instance of a withdrawn shape then
+fails synthesis or floorplan for want of a view, and the installed kit is
+left unchanged.
+
+3.2 Organisation
+----------------
+
+The twelve macros are organised as follows.
+
+.. table:: Memory organisation
+
+   ============== ========== ================================ ====================== ===== ============ ======== ========
+   Array          Words x    Organisation                     Macro                  Count Size (um)    Area     IR power
+                  bits                                                                                  (um2)    (mW)
+   ============== ========== ================================ ====================== ===== ============ ======== ========
+   Bundle buffer  64 x 256   Macro k holds group bits         ``fakeregfile_64x64``  4     8.36 x 28.0  936      4 x 2
+                             64k+63 to 64k, one read and      (two-port)
+                             one write per cycle
+   Bundle queue   256 x 256  Macro k holds group bits         ``fakeram_256x64``     4     16.72 x 42.0 2,809    4 x 4
+                             64k+63 to 64k                    (single-port)
+   Operand store  256 x 256  Macro k holds capture            ``fakeram_256x64``     4     16.72 x 42.0 2,809    4 x 4
+                             position k                       (single-port)
+   Total                                                                             12                 6,554    40
+   ============== ========== ================================ ====================== ===== ============ ======== ========
+
+The eight queue macros share one address and are written or read together,
+once per cycle. A queue write takes priority over a read-ahead into R. The
+queue status (written, misses outstanding, done) is kept in flops, because
+the replay condition reads it for every entry.
+
+3.3 Models
+----------
+
+The ``fakeregfile_64x64`` model shipped with the kit has the wrong ports,
+so the project supplies its own behavioural model behind the SRAM wrapper.
+Both macro types have only a typical Liberty view. Their timing is derated
+10% at every corner, and every figure that depends on it (macro paths,
+hold repair at macro inputs, macro power) is an estimate. All macro pins
+lie on M4 along one vertical edge. The orientation of a macro therefore
+decides which side faces the logic.
+
+4. Clocks, resets and test
+==========================
+
+4.1 Clocks
+----------
+
+The two clocks are listed below. They are asynchronous to each other and
+no path joins them. The constraints put them in asynchronous clock groups
+and time every port against one of them.
+
+.. table:: Clocks
+
+   ============ ============ ====== ========== ========== =======================
+   Clock        Period (ps)  Shift  Setup      Hold       Registers
+                             (ns)   uncert.    uncert.
+                                    (ps)       (ps)
+   ============ ============ ====== ========== ========== =======================
+   ``core_clk`` 1,111        10     35         8          Everything except the
+                                                          fill pass-through
+   ``l2_clk``   2,222        10     70         8          The two fill stages
+                                                          and their reset
+                                                          synchronizer
+   ============ ============ ====== ========== ========== =======================
+
+OCV is applied as 5% early and late derates on cells and nets. The macros
+get 10% because they have only a typical view.
+
+4.2 Resets
+----------
+
+Each reset pin drives a two-flop synchronizer on its own clock, behind a
+wrapper. The synchronizer flops are asynchronous-clear flops
+(``DFFASRHQNx1``) that stay out of the scan replacement. The
+synchronized reset asserts at once and releases on a clock edge. In
+``test_mode`` the synchronizer is bypassed and the reset follows its pin.
+All other flops use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``bnd_ready``, ``iss_valid`` and ``fill_out_valid`` are
+ANDed with their domain's synchronized reset, so no port accepts or offers
+a transfer from the moment the reset asserts.
+
+The assertion reaches the synchronous-reset flops without regard to the
+clock. The first edge after it may fail to clear a flop, and the second
+will. The clock gates are enabled while their domain is in reset, which
+lets the gated flops see these edges too. The four-cycle minimum of the interface
+specification, section 5, covers these two edges with two cycles of
+margin. Each domain can be reset alone, and neither reset touches the
+other domain's state.
+
+4.3 Scan and clock gating
+-------------------------
+
+Every flop except the four synchronizer flops is replaced by the scan flop
+``SDFHx1`` in a database script, because the flow's own scan replacement
+does not work on ASAP7. The flops form eight chains, and no chain crosses a
+clock domain. Chain 7 holds the 1,058 ``l2_clk`` flops. The state of
+section 1 adds up to about 11,500 ``core_clk`` flops, which are spread
+over chains 0 to 6, about 1,650 each, with lengths within 10% of each
+other. Shifting one load at 100 MHz then takes about 1,650 x 10 ns =
+16.5 us.
+
+The clock gates are ASAP7 ICG cells behind a wrapper, with their test
+enable driven from ``scan_en`` so that every gated flop shifts. They gate
+G, P, O, R, the issue history and the data flops of each fill stage. Valid
+flops are never gated, because a gated valid flop would hold its last
+value and repeat a fill beat.
+
+4.4 SRAM clocks
+---------------
+
+The clock pins of the twelve macros are taken off the clock net before
+clock tree synthesis. Afterwards each is connected to the nearest branch of
+the register tree through its own buffer, before skew and hold repair.
+Hanging them directly on leaf nets would add about 45 ps to those leaves.
+
+5. Floorplan
+============
+
+5.1 Outline and core size
+-------------------------
+
+The core holds about 6,500 um2 of standard cells and 6,554 um2 of macros.
+At the starting utilization of 50%, counted as cells and macros over the
+core area, the core needs (6,500 + 6,554) / 0.5 = 26,108 um2. At an
+aspect ratio of 1.4:1, wide east-west, the width is the square root of
+26,108 x 1.4, or 191 um. The core is about 190 x 136 um (25,840 um2,
+50.5% utilization). The edges are rounded to the placement site
+(0.054 um) and the row height (0.27 um).
+
+The cell area is an estimate. The first synthesis gives the measured
+figure, and the outline is corrected from it. The measured area and the
+resulting outline are recorded in the run records in runs/.
+
+5.2 Regions
+-----------
+
+The regions follow the data flow from west to east. Coordinates are in um,
+with x running east and y north from the core's south-west corner.
+
+.. table:: Regions
+
+   ============== ============== ================ ==================================================
+   Region         x              y                Contents
+   ============== ============== ================ ==================================================
+   Bundle column  0 to 18        0 to 136         Four bundle buffer macros in a column flush with
+                                                  the west edge, mirrored so that their pins face
+                                                  east, with I and P in the rows east of them
+   Fill fences    18 to 85       0 to 5.4 and     Fill stage 2 along the south edge and stage 1
+                                 130.6 to 136     along the north edge
+   Queue rows     85 to 178      0 to 42 and      Operand store macros in the south row, bundle
+                                 94 to 136        queue macros in the north row, flush with the
+                                                  edges, in facing pairs around pin channels, with
+                                                  the history and queue logic in the channels
+   Issue core     18 to 178      42 to 94, and    G, R, scoreboard, decision, tracker, ``wb_`` and
+                                 the free rows    ``ld_`` input registers
+                                 west of x = 85
+   East strip     178 to 190     0 to 136         O, ``opc_`` input register, port buffers
+   ============== ============== ================ ==================================================
+
+Each queue row is 93 um wide and holds four macros of 16.72 um, which
+leaves 93 - 4 x 16.72 = 26.1 um. Two pin channels of 10 um take most of
+it, one between the macros of each mirrored pair, and a gap of 4 um
+separates the backs of the pairs. The rest is a margin of about 2 um.
+
+The issue core covers 160 x 52 = 8,320 um2 in the middle band and
+2 x 67 x 37 = 4,958 um2 in the free rows west of the queue rows, about
+13,300 um2 for about 6,000 um2 of cells, or 45% locally.
+
+Each fill fence holds 529 ``SDFHx1`` flops of 0.36 um2, or 193 um2. The
+fence is 67 x 5.4 = 362 um2 (20 rows). The flops fill 53% of it, and its
+clock gates and buffers bring it to about 60%. The fill corridor lies west
+of the queue rows, which keeps its fences along macro-free edges and lets
+its wires between the stages cross only standard-cell rows. Other cells may be
+placed in the corridor between the fences.
+
+5.3 Pins
+--------
+
+The pins are placed on the edges as follows. Signals route on M1 to M7,
+with pins on M4 and M6 on the east and west edges and on M5 and M7 on the
+north and south edges.
+
+.. table:: Pins by edge
+
+   ====== ================================================= ===== ============ ============ ==============
+   Edge   Ports                                             Pins  Layers       Span (um)    Pitch per
+                                                                                            layer (um)
+   ====== ================================================= ===== ============ ============ ==============
+   North  ``fill_in_`` (529), ``l2_clk``, ``l2_rst_n``      531   M5, M7       x 40 to 80   0.15
+   South  ``fill_out_`` (529), ``core_clk``,                531   M5, M7       x 40 to 80   0.15
+          ``core_rst_n``
+   East   ``iss_`` (515), ``opc_`` (256), ``wb_`` (54),     851   M4, M6       y 0 to 136   0.32
+          ``ld_`` (24), ``sts_`` (2)
+   West   ``bnd_`` (258), ``scan_en``, ``test_mode``,       276   M6           y 0 to 136   0.49
+          ``scan_in`` (8), ``scan_out`` (8)
+   Total                                                    2,189
+   ====== ================================================= ===== ============ ============ ==============
+
+The fill pins are in ascending bit order from west to east, at the same x
+on both edges, and alternate between M5 and M7. With 265 pins on M5 and
+264 on M7 over 40 um, pins on one layer are 40 / 264 = 0.152 um apart,
+which is 3.2 M5 tracks (0.048 um) or 2.4 M7 tracks (0.064 um). Every pin
+has a free track beside it. The wires between the stages run straight
+down on the same layers. ``l2_clk`` and ``l2_rst_n`` sit just east of the
+span on the north edge. ``core_clk`` and ``core_rst_n`` enter near the
+middle of the south edge, in the pin channel of the western macro pair.
+
+The east edge carries 851 pins, about 426 per layer. Their pitch is
+136 / 425 = 0.32 um, or 6.7 M4 tracks (0.048 um) and 5.0 M6 tracks
+(0.064 um). The pins are grouped by where their logic sits. ``iss_group``
+and the ``iss_`` control bits are at the north end, level with the bundle
+queue row. The ``wb_``, ``ld_`` and ``sts_`` pins are in the middle, level
+with the issue core. ``iss_operand`` and ``opc_data`` are at the south
+end, level with the operand store row. The west pins lie on M6 over the bundle
+buffer macros, which obstruct M1 to M4.
+
+5.4 Power grid
+--------------
+
+The grid is built as follows:
+
+- M1 and M2 rails along the standard-cell rows
+- M5 straps over every macro at a pitch of 2.16 um, stitching the macros'
+  M4 supply rails
+- sparse M6 and M7 straps over the standard-cell area
+- an M8 and M9 mesh that carries the current across the block, with
+  full-width straps over both queue rows
+- VDD and VSS pins on M9 at the feed points
+
+The current is set by the macros and the logic. The macros take
+8 x 4 mW + 4 x 2 mW = 40 mW. The logic is taken as 30 mW until the
+workload run gives its power. The block then draws about 70 mW, or
+100 mA per rail at the typical 0.7 V where the static drop is checked. The
+queue rows draw about 42 mW (32 mW of macros and about 10 mW of queue
+logic) over 93 x 136 um, which is 3.3 W/mm2 and sets the strap widths.
+
+The feed points assume a bump map with bumps on a 50 um grid, VDD and VSS
+alternating in a checkerboard. Over 190 x 136 um this gives about
+3.8 x 2.7 = 10 bumps, five per rail, and each feeds about 20 mA. Each
+bump feeds the M9 straps at several points within its footprint, to avoid
+a single via stack carrying its whole current.
+
+The limit is a static drop of 2% per rail, 14 mV at 0.7 V. It is shared out
+as 0.8% (5.6 mV) for the M8 and M9 mesh from the feed points to the M7
+vias and 1.2% (8.4 mV) for the lower layers down to the cell rails and the
+macro pins. The lower layers get the larger share because their current
+crosses the high-resistance M1 and M2 rails and the M4 macro rails. The
+sign-off run measures the total, and its per-segment voltages show the
+split at the M7 vias.
+
+6. Timing budgets
+=================
+
+Input and output delays are set against the mean clock arrival at the
+registers behind each port. The time left inside the block is the period
+less the external delay and the setup uncertainty. The inside path is
+derated 5% for OCV, which leaves the nominal path delay in the last column.
+
+.. table:: Port timing budgets
+
+   ================================== ========== ===================== =========== ============
+   Ports                              Clock      External delay (ps)   Left inside At 5% OCV
+                                                                       (ps)        (ps)
+   ================================== ========== ===================== =========== ============
+   ``bnd_`` in, ``bnd_ready`` out     core_clk   450 in, 450 out       626         596
+   ``iss_``, ``sts_`` out             core_clk   400 out               676         644
+   ``wb_``, ``ld_`` in                core_clk   610 in                466         444
+   ``opc_`` in                        core_clk   500 in                576         549
+   ``fill_in_`` in                    l2_clk     1,000 in              1,152       1,097
+   ``fill_out_`` out                  l2_clk     900 out               1,252       1,192
+   All ports in shift mode            10 ns      3,000 in and out      6,930       6,600
+   ================================== ========== ===================== =========== ============
+
+Every port is registered directly behind its pin, and each inside path is
+a pin buffer, a wire and a flop. The tightest is ``wb_`` and ``ld_`` at
+444 ps, whose registers sit beside the scoreboard up to about 150 um from
+the east edge. A buffered wire of that length needs only a fraction of the
+budget.
+
+The critical internal path is the decision loop of section 2.2, and the
+early lookups fill the cycle before it. Placed timing at SS with scan,
+clock gates, OCV and uncertainty must come within 5% of the period (56 ps)
+before routing starts.
+
+7. Replay latency
+=================
+
+The latency from a fill wakeup at ``ld_`` to the replayed group at
+``iss_`` must be at most 6 cycles without contention. The plan below
+counts the cycle in which ``ld_fill_valid`` is 1 as cycle 0.
+
+.. table:: Replay latency plan
+
+   ====== ==================================== ====================================
+   Cycle  Entry read ahead in R                R empty
+   ====== ==================================== ====================================
+   0      Fill wakeup registered               Fill wakeup registered
+   1      Tracker match registered             Tracker match registered, head
+                                               read from the queue macros
+   2      Decision, O loaded                   R loaded
+   3      Group at ``iss_``, ``iss_replay``    Pending marks looked up
+   4                                           Decision, O loaded
+   5                                           Group at ``iss_``
+   ====== ==================================== ====================================
+
+With the entry read ahead the latency is 3 cycles, 3 cycles inside the
+bound. Otherwise it is at most 5 cycles, 1 cycle inside the bound. A queue
+write in cycles 1 to 3 delays the read by one cycle, because writes take
+priority. New issue does not run while R is replaying, which limits that
+contention to at most L+2 = 5 cycles. The testbench measures the latency in the
+``replay_latency`` run.
+
+8. Verification
+===============
+
+A reference model of the issue, defer and replay rules of the interface
+specification runs inside the testbench and predicts every output cycle by
+cycle. The testbench is self-checking and is written from the interface
+specification by someone other than the RTL's author. Its runs are listed
+below.
+
+.. table:: Testbench runs
+
+   =================== ===================================================
+   Run                 Drives
+   =================== ===================================================
+   ``workload``        Sustained traffic, prints ``issue_rate_pct`` and
+                       gives the activity for power
+   ``replay_latency``  Fill wakeups against queued entries, prints
+                       ``replay_latency_cycles``
+   ``hazards``         Read-after-write, write-after-read and
+                       write-after-write cases around deferred groups
+   ``chained_misses``  Replayed loads that miss again, two misses in one
+                       group, fills in both orders
+   ``tracker_full``    Misses with the tracker full at a low limit
+   ``queue_full``      Queue filled while misses are in flight
+   ``offsets``         Every miss-to-wakeup offset from -1 to +2
+   ``memorder``        Loads and stores around queued groups
+   ``config_errors``   Configuration packets and every protocol error
+   ``reset_core``      ``core_rst_n`` alone, in mid-traffic, at minimum
+                       length, access in the first cycle after release
+   ``reset_l2``        ``l2_rst_n`` alone in the same way, fill beats with
+                       gaps
+   ``random``          Random groups, misses, fills and resets
+   =================== ===================================================
+
+The replay rules are model-checked in Murphi before the replay RTL is
+written, in two models run by ``make model`` outside CI. The message model
+treats misses, fills and replays as messages and makes an unexpected
+message an error. The cycle model follows the decision pipeline cycle by
+cycle with its tables and only the stalls and bypasses stated here. Both
+run at the smallest size at which misses, fills and replays collide, and
+each counterexample they found is a directed test.
+
+Sign-off is the installed command ``signoff``, configured in signoff/ with
+the specification's limits. The runs that decided something are recorded
+in runs/.

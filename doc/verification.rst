@@ -1,0 +1,215 @@
+=====================================
+Kallavesi-ISU verification plan
+=====================================
+
+The top-level testbench of Kallavesi-ISU drives every port of the block and
+checks what comes back against a reference model of the issue, defer and
+replay rules. It is written from the Kallavesi-ISU interface specification
+alone and reaches the design only through its ports. Each run is one
+simulation of the same bench with its own plusargs, and it ends with
+``BENCH PASS`` when no check has failed.
+
+1. Structure
+============
+
+The bench consists of the files listed below.
+
+.. table:: Testbench files
+
+   ============================ ============================================
+   File                         Contents
+   ============================ ============================================
+   ``tb/isu_tb_pkg.sv``         Reference model: scoreboard marks, queue,
+                                tracker, decision rules, execution order
+   ``tb/isu_tb_env_pkg.sv``     Decode stimulus, execute units, data cache
+   ``tb/isu_fill_bus.sv``       Fill bus driver and pass-through checker
+   ``tb/kallavesi_isu_tb.sv``   Top: clocks, resets, the design as ``dut``,
+                                per-cycle loop, runs, directed sequences
+   ============================ ============================================
+
+``core_clk`` is driven from ``+period_ns`` and ``l2_clk`` at 2.222 ns with
+a random phase. Every run starts from the state the simulator gives,
+drives random inputs for a few cycles without judging any output, and then
+applies both resets at their minimum length of four cycles.
+
+1.1 Decode driver
+-----------------
+
+The driver offers one group or configuration packet at a time on the
+bundle input and holds it until the transfer. Directed items come first,
+then random groups with random gaps. Random groups draw registers from a
+small pool so that dependencies are frequent, put loads and stores in slots
+0 and 1 only, and never write one register from two slots.
+
+1.2 Execute units and data cache
+--------------------------------
+
+For every group on the issue port the bench returns ``opc_data`` exactly
+C = 2 cycles later: ``iss_operand`` where ``capture_valid`` is set, else a
+hash of the group's sequence number, position and issue count. A
+long-latency destination is woken on its slot's ``wb_`` port after a random
+delay. Each load is reported exactly L = 3 cycles after issue.
+
+The data cache model keeps a fill state per line, with the line taken from
+the op field. A load to a line being filled misses with that fill's tag,
+so several misses share a tag. A load to any other line hits or starts a
+new fill with a free tag. Fill wakeups are sent on either port, two per
+cycle at most. The op field of a directed load also selects its miss
+policy (random, miss at the first report, miss at the first two, hit) and
+its fill delay, or moves a shared fill to an offset of -1 to +2 cycles from
+its own report. A tag is reused only after its wakeup. Inputs that carry
+no meaning in a cycle (``wb_reg``, tags, ``opc_data``) carry random values.
+
+2. Reference model
+==================
+
+The model keeps the scoreboard state at the start of each cycle. When a
+group is seen on the issue port in cycle c, its decision in cycle c-1 is
+judged against the state of cycle c-1. The model then applies that
+decision and the feedback presented in cycle c-2, which gives the state of
+cycle c, following the update table of the interface specification,
+section 4.2.
+
+2.1 Scoreboard, queue and tracker
+---------------------------------
+
+Pending, deferred and held marks are kept per register with the group that
+they name. A queued entry holds the expected content: a deferred group
+whole with the ``capture_valid`` bits of the decision, or a group queued by
+a miss with only its missing load slots valid, guards replaced by
+predicate 0 and both captures of each missing slot valid. A replayed load
+that misses rewrites its entry in place and blocks replay decisions for
+four cycles from d+5.
+
+Tracker occupancy, queue occupancy and the tagged or untagged state of a
+miss are kept as a range wherever the specification leaves them open: the
+cycle in which a freed tracker entry becomes visible, the order of two
+misses in one cycle, and whether an entry that replayed behind a rewritten
+older entry keeps its place until replay order passes it. A check that
+depends on them fails only when every value in the range fails.
+
+2.2 Execution order
+-------------------
+
+The model also follows the data. Every register read at execution, and
+every captured read, must see the write of its program-order producer:
+a short-latency result at issue, a long-latency result at its wakeup and a
+load at its hit report. A write must never follow a write of a younger
+group. Loads and stores to one line must execute in program order, and a
+store must follow the previous store to its line.
+
+3. Checks
+=========
+
+The checks are listed below, each with the section of the interface
+specification that it enforces.
+
+.. table:: Checks
+
+   ==== ============================================================ ==========
+   No.  Check                                                         Section
+   ==== ============================================================ ==========
+   1    Every transferred group leaves the issue port once as a new   4.5
+        group, in program order, with ``iss_group`` as sent and
+        ``iss_operand`` = 0
+   2    A group transferred in cycle a is decided no earlier than     4.1
+        cycle a+3
+   3    The outcome, issue or defer, matches the model state of the   4.5
+        decision cycle
+   4    No new group is decided while a stall rule certainly holds    4.5
+        (replay in the previous cycle, pending operand, tracker full,
+        queue full, store within five cycles of a load)
+   5    No new group stalls while no stall rule can hold; with an     4.1, 4.5
+        empty, idle block this makes the latency exactly a+4
+   6    A replay is the oldest queued entry, with the expected header, 4.5, 4.6
+        valid slots, guards and ``iss_operand``, and ``iss_defer`` = 0
+   7    No replay is decided before its queue write, before the fill  4.6
+        wakeup of its tagged misses plus two cycles, with the tracker
+        full while untagged, within four cycles of a replay miss, with
+        a pending operand or a store within five cycles of a load
+   8    Replay takes exactly 3 cycles from the fill wakeup under the  4.6
+        conditions of the latency table, and otherwise at most 5
+        cycles plus one per queue write in cycles 1 to 3
+   9    Register reads and writes, loads and stores follow program    2.3, 4.5
+        order (section 2.2 of this plan)
+   10   ``sts_error`` rises within four cycles of a protocol error,   4.7
+        stays set until reset, and is never set without one
+   11   ``sts_idle`` is clear while the block holds work and set once 4.8
+        it has been empty for nine cycles
+   12   ``bnd_ready`` and ``iss_valid`` fall at once when             5
+        ``core_rst_n`` asserts, stay 0 in reset and rise at the
+        second or third edge after release (at the first edge in
+        test mode); the first transfer is accepted in that cycle
+   13   ``fill_out_valid`` falls at once when ``l2_rst_n`` asserts;   1.5, 5
+        every beat passes with its data and control two edges after
+        it is sampled, beats sampled in reset or at the first edge
+        after release are dropped, and beats in the stages are lost
+        at an assertion
+   14   A group behind a configuration packet is decided only after   4.5
+        the packet could apply, and the limits take effect
+   15   The run drains: every group decided, the queue empty, every   4.6
+        load complete; no group leaves the issue port for 2000 cycles
+        while work is outstanding is a failure
+   ==== ============================================================ ==========
+
+4. Runs
+=======
+
+Each run is selected by ``+test`` and seeded by ``+seed``. The runs are
+listed below with what they drive and the figure that they print.
+
+.. table:: Testbench runs
+
+   ================== ============================================== ============================
+   Run                Drives                                         Figure
+   ================== ============================================== ============================
+   ``workload``       Six busy slots every cycle, loads hitting,     ``issue_rate_pct``
+                      long-latency results read only after their
+                      wakeup, a store phase between two load phases
+   ``replay_latency`` Isolated misses with fills long after and      ``replay_latency_cycles``
+                      shortly after the queue write, then light
+                      random traffic
+   ``hazards``        Guard rewrite behind a miss, held reader and
+                      writer, wide reader, youngest writer, then
+                      dependent random traffic with misses
+   ``chained_misses`` Model-checker cases of the replay rules,
+                      replayed loads that miss again, consecutive
+                      replay misses, two misses per group with fills
+                      in both orders, chained load addresses
+   ``tracker_full``   Untagged misses at ``TRACKER_LIMIT`` 1 and 2,
+                      their fills, limits out of range
+   ``queue_full``     ``QUEUE_LIMIT`` 8 with a long fill behind a
+                      chain of readers, then random misses
+   ``offsets``        Shared fills at offsets -1 to +2 from a second
+                      miss, same-cycle wakeups, tag reuse, both load
+                      ports in one cycle
+   ``memorder``       Loads and stores to few lines around queued
+                      groups, store in the five cycles after a load
+   ``config_errors``  Random configuration packets, then each
+                      protocol error followed by a core reset
+   ``reset_core``     ``core_rst_n`` at minimum length in mid-traffic,
+                      one longer reset, one reset in test mode
+   ``reset_l2``       ``l2_rst_n`` asserted in each cycle of a beat's
+                      passage, both resets together, fill gaps
+   ``random``         Random traffic, configuration packets and a
+                      core reset with another seed
+   ================== ============================================== ============================
+
+``issue_rate_pct`` is the number of groups on the issue port per 100 cycles
+over a 500-cycle window of the workload's first load phase, and the run
+fails below 100. ``replay_latency_cycles`` is the largest latency measured
+from ``ld_fill_valid`` to the replayed group at the issue port, over the
+replays that met no contention, and the run fails when none was measured.
+
+5. Limits of the bench
+======================
+
+The exact cycle of a replay is checked only under the conditions of the
+latency table, and a replay of a deferred entry that needs no fill is
+bounded only by the drain and the progress timeout. Stall checks use the
+certain and possible ranges of section 2.1, so a stall is accepted
+whenever a replay candidate could be present or the tracker or queue
+count is within its open cycle. ``sts_idle`` and ``sts_error`` are checked
+with the margins stated in section 3. Values of ``iss_operand`` at
+positions without ``capture_valid`` are not checked. The fill bus checker
+does not judge ``fill_out_data`` while ``fill_out_valid`` is 0.

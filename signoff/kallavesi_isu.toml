@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# kallavesi_isu.toml  Sign-off configuration of the flat block
+# ----------------------------------------------------------------------------
+
+include = "signoff/kallavesi_isu.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/kallavesi_isu/1_synth.v"
+odb   = "build/flow/kallavesi_isu/6_final.odb"
+gds   = "build/flow/kallavesi_isu/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# ============================================================================
+# Test logic added after synthesis
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "l2_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through two-stage synchronizers"
