@@ -256,7 +256,7 @@ The following values are fixed for this release.
    ======================== ======= ==========================================
    Name                     Value   Meaning
    ======================== ======= ==========================================
-   N                        16      Miss tracker entries (8 to 24 allowed)
+   N                        8       Miss tracker entries (8 to 24 allowed)
    Q                        256     Replay queue entries
    B                        64      Bundle buffer entries
    L                        3       Load report latency (section 4.3)
@@ -373,9 +373,9 @@ not been replayed) is:
    least ``TRACKER_LIMIT``.
 4. Stalled if the queue could not take the candidate and every group
    already decided in the last five cycles that may need an entry: free
-   entries (``QUEUE_LIMIT`` minus entries in use) fewer than 1 plus the
-   number of new groups decided in cycles d-5 to d-1 that were deferred or
-   hold a load.
+   entries (``QUEUE_LIMIT`` minus entries in use, section 4.6) fewer than
+   1 plus the number of new groups decided in cycles d-5 to d-1 that were
+   deferred or hold a load.
 5. Stalled if it holds a store and a load was issued, new or replayed,
    in any of cycles d-5 to d-1. The report of such a load is not yet
    visible, and a store must not pass a load that may still miss.
@@ -425,6 +425,16 @@ because the guard was true when the load first issued. Its
 ``capture_valid`` bits are set for the captures of those slots. A deferred
 group is written whole with the ``capture_valid`` bits of section 4.5.
 Writes happen in decision order, at most one per cycle.
+
+The queue is circular. The entries in use are the positions from the oldest
+entry still queued or waiting for the report of its replay up to the newest
+written entry, including positions between them whose entries have already
+replayed. An entry is released in the cycle in which the report of its
+replay is processed (cycle d+5 of its replay decision, with no miss), and
+the oldest position then moves past released entries one position per
+cycle, starting in the following cycle. The decision in cycle d counts the
+entries in use as they stand at the end of cycle d-1, including the write
+made in cycle d-1.
 
 Each missing load takes a miss tracker entry, which records its fill tag,
 queue position and slot. A miss that finds ``TRACKER_LIMIT`` entries in

@@ -493,8 +493,10 @@ contention to at most L+2 = 5 cycles. The testbench measures the latency in the
 ===============
 
 A reference model of the issue, defer and replay rules of the interface
-specification runs inside the testbench and predicts every output cycle by
-cycle. The testbench is self-checking and is written from the interface
+specification runs inside the testbench. It checks every group on the
+issue port against the rules, to the cycle where the interface
+specification fixes the cycle, and every register and memory access
+against its program-order producer. The testbench is self-checking and is written from the interface
 specification by someone other than the RTL's author. Its runs are listed
 below.
 
@@ -534,3 +536,101 @@ each counterexample they found is a directed test.
 Sign-off is the installed command ``signoff``, configured in signoff/ with
 the specification's limits. The runs that decided something are recorded
 in runs/.
+
+9. Model checking
+=================
+
+The issue, defer and replay rules of sections 4.2 to 4.7 are checked by two
+Murphi models in ``model/``, run by ``make model`` with rumur, four threads
+and a limit of five minutes per run. Each register write carries a version
+number, the group number in program order, so every read is checked against
+the version of its program-order producer, every register and memory write
+against the last one, and every load against the last store before it in
+program order (all memory operations use one address). Both models also check
+that the deferred and held marks name exactly the youngest writer and reader
+still to execute, that pending marks match the operations in flight, that
+every tracker entry and every recorded untagged tag is owed a fill by the
+data cache, and that no state other than the drained one is without progress.
+A report, wakeup or fill that the block does not expect in its state fails
+the run.
+
+The message model abstracts time. Reports, fill and writeback wakeups arrive
+in any order that the ports allow, with the reports of one group together and
+in issue order, and a fill may arrive in the same cycle as a miss on its tag.
+It runs twice: three groups of two slots with a queue limit of 2 and a tracker
+limit of 2, and four groups with slot 1 restricted to loads, a queue limit of
+3 and a tracker limit of 1. The cycle model has one rule per cycle and holds
+every table of the decision pipeline: scoreboard marks naming history stages
+and then queue entries, the five-stage history, the tracker, queue status
+with head, count and replay pointer, and the two read-ahead registers with
+their read, load and lookup stages. The decision in each cycle is also taken
+from the early lookup of the previous cycle, corrected by the group decided
+in that cycle (pending, deferred and held marks) and the reports and wakeups
+processed in it, and the result must equal a lookup of the current
+scoreboard.
+
+The sizes and results of the runs are given below. All runs use three
+registers (r0, r1 and p1), two fill tags and ten operations (nine in the cycle
+model): short and long operations, guarded and unguarded loads, and stores.
+
+.. table:: Model checking runs
+
+   ================ ====== ===== ======= ======== ============ ====== ======
+   Run              Groups Queue Tracker Slot 1   States       Time   Result
+   ================ ====== ===== ======= ======== ============ ====== ======
+   replay_msg       3      2     2       any      1,037,664    48 s   pass
+   replay_msg_deep  4      3     1       load     1,775,382    140 s  pass
+   replay_cycle     3      2     1       load     8,423,741    162 s  pass
+   ================ ====== ===== ======= ======== ============ ====== ======
+
+The cycle model was cut down to stay within five minutes. With gaps on the
+bundle input and a free slot 1 it explored 17 to 18 million states in 345 to
+411 s without an error. As run, it leaves out gaps on the bundle input, stores
+reading r1 and short or long operations in slot 1. Both models leave out the
+bundle buffer, configuration packets (the limits are fixed per run) and
+programs longer than the group count. The message model also writes a
+deferred group into the queue as soon as the older reports are in, so a
+deferred group waiting in the history is covered only by the cycle model.
+
+The writer had to decide the following. The memory operations of one group
+take effect in slot order, and its register reads happen before its register
+writes. The miss tags chosen by the data cache are free, and a tag becomes
+outstanding at its first miss and free at its fill, so a miss on a tag after
+its fill is a new allocation with its own fill. A replayed group is stalled by
+a pending mark on any of its operands, including a captured source, as
+section 4.5 states. The decision in cycle d+5 of a replayed load that missed
+is suppressed because the registered report already shows the miss, so that no
+replay is decided in cycles d+5 to d+8. The block records the tag of an
+untagged miss, so that its fill is not an error.
+
+The message model found two faults. In the first, group A holds a load in
+slot 0 and a store to the same address in slot 1. The store writes at issue,
+the load misses and is queued, and its replay returns the store's data
+instead of the data before the group. The stall of rule 5 covers loads of
+earlier groups only, and no rule covers a load in the same group. Decode
+now never places a store in slot 1 behind a load in slot 0 (interface
+specification, section 2.2), and the models assume the same. A store in slot 0 with a load in slot 1 is correct and is kept
+as a test. In the second, both loads of one group were reported in separate
+steps. After the first miss cleared the pending mark, a younger queued group
+that read that destination replayed before the rewrite and read the old
+value, because the deferred mark named the younger group. This cannot occur
+in the block, because section 4.3 gives both reports of a group in cycle i+L
+and the rewrite stops replay from cycle d+5. The replay rules depend on that
+fixed latency, and the model now delivers the reports of a group together.
+
+A check must be seen to fail. The following changes were each made to a
+copy of the models. Removing the stall of stores behind loads gives a load
+that reads the wrong store. Not replacing the guard of a missing load by p0
+breaks the held-mark check. Leaving held marks of the previous deferred group
+out of the early lookup correction fails the early lookup check at once.
+Three changes gave no failure within 120 s or a full run, so those checks are
+not yet shown to work: no record of untagged fill tags (full run of the first
+message configuration), and in the cycle model no same-cycle fill bypass and
+no suppression of the replay decision in cycle d+5.
+
+Each fault and each colliding case named by the plan review is a directed
+test in ``tests/cases/replay_*.txt``: chained misses, the youngest-writer
+sequence, two misses in one group with fills in both orders, the miss to fill
+wakeup offsets -1 to +2, stores behind loads, loads behind queued stores, a
+store and a load in one group, the p0 guard, the held-mark correction, the
+rewrite in place and the fill of an untagged miss.

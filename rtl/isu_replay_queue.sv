@@ -212,8 +212,10 @@ module isu_replay_queue
   logic                 r1_gclk;
   logic                 r2_gclk;
 
-  // R stays packed from R0, so a slot with a valid slot above it can only
-  // be loaded by a replay shift. The data select then needs no rep_issue.
+  // R stays packed from R0. A slot with a valid slot above it is loaded only
+  // by a replay shift, which lets the data select ignore rep_issue. R2 has no
+  // operand lookup of its own, because its entry spends a cycle in R1 before
+  // it can reach R0.
   assign r0_load = rep_issue ? (r_valid[1] || load_in) : (!r_valid[0] && load_in);
   assign r1_load = rep_issue ? (r_valid[2] || (r_valid[1] && load_in)) : (r_valid[0] && !r_valid[1] && load_in);
   assign r2_load = load_in && (rep_issue ? r_valid[2] : (r_valid[1] && !r_valid[2]));
@@ -264,7 +266,7 @@ module isu_replay_queue
     end
   end
 
-  // R1 is looked up while it waits, so an entry shifted into R0 is ready
+  // An entry shifted in from R1 was looked up there and is ready at once
   always_ff @(posedge clk) begin
     if (rep_issue) begin
       r0_ready      <= r_valid[1];

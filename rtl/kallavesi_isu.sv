@@ -5,7 +5,7 @@
 module kallavesi_isu
   import isu_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 16
+  parameter int TRACKER_ENTRIES = 8
 ) (
   // Clocks, resets and test
   input  logic          core_clk,

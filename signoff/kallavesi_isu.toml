@@ -53,3 +53,17 @@ scheme = "reset"
 from   = ["core_rst_n", "l2_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through two-stage synchronizers"
+
+# ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+
+# Scan inputs and outputs are timed in functional mode with the bundle
+# input's budgets, as they leave and enter the block beside the bnd_ pins.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5

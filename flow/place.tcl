@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Timing-driven placement at the slow corner
+# ----------------------------------------------------------------------------
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(FLOW_DIR)/3_1_scan.odb
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform bars every scan flop, which would leave each SDFH at the x1
+# drive it got from the swap. SDFH sizes are opened to repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Scan enable and test mode are left free while the design is repaired, so
+# the enable and reset bypass nets are buffered and shift paths are timed.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+# ============================================================================
+# Electrical repair and timing
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(FLOW_DIR)/3_2_place.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.rpt
+report_clock_min_period
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Threshold voltage share
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+        dict incr counts $vt
+    }
+}
+set all [tcl::mathop::+ {*}[dict values $counts]]
+dict for {vt count} $counts {
+    puts [format "place: %-2s VT %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / $all}]]
+}
+
