@@ -26,6 +26,9 @@ unset_case_analysis [get_ports test_mode]
 # Global placement
 # ============================================================================
 
+# Signals route on M2 to M7, so routability is judged on those layers only
+set_routing_layers -signal M2-M7
+
 global_placement -timing_driven -routability_driven -density 0.60
 
 # ============================================================================

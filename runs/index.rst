@@ -1,0 +1,28 @@
+=========================
+Kallavesi-ISU run records
+=========================
+
+Each implementation run that decided something is listed below, with a
+record of its cause and fix. Timing is at the SS corner with 5% OCV, 10% on
+the SRAM macros and the specification's uncertainty. Before the clock tree
+the clocks are ideal. Overflow is from a global route of the placed
+database. A dash marks a figure the run did not reach.
+
+.. table:: Runs
+
+   ===== ======================= ========== ========= ======= ======== ======== ===== ==========
+   Run   Stage reached           Cells      WNS (ps)  TNS     Hold     Overflow DRC   Area (um2)
+                                 (synth)              (ps)    (ps)
+   ===== ======================= ========== ========= ======= ======== ======== ===== ==========
+   A     Placement (stub RTL)    51,547     +130.3    0       -7.3     0        --    --
+   B     Placement               72,022     +4.5      0       -7.4     0        --    16,809
+   C     Placement               74,866     +34.5     0       -7.4     0        --    17,163
+   D     Placement               73,537     +12.1     0       -7.4     --       --    16,941
+   ===== ======================= ========== ========= ======= ======== ======== ===== ==========
+
+The records are:
+
+- :doc:`run_a` floorplan and flow on a stand-in netlist
+- :doc:`run_b` first placement of the full RTL
+- :doc:`run_c` scan flop sizes opened to repair
+- :doc:`run_d` tracker of eight and replay read-ahead

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Scan, reset and target checks beside signoff
+# ----------------------------------------------------------------------------
+
+CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECK_FLOW    ?= $(CHECK_ROOT)/build/flow/kallavesi_isu
+CHECK_THREADS ?= 3
+
+# The placed database with scan chains
+SCAN_ODB      ?= $(CHECK_FLOW)/3_2_place.odb
+
+# all, or existing to run only the stages whose inputs are built (CI)
+TARGET_STAGES ?= all
+
+.PHONY: checks scan-shift reset-sim check-targets
+
+checks: scan-shift reset-sim check-targets
+
+scan-shift:
+	cd $(CHECK_ROOT) && THREADS=$(CHECK_THREADS) scripts/scan_shift.sh $(SCAN_ODB)
+
+reset-sim:
+	cd $(CHECK_ROOT) && scripts/reset_sim.sh
+
+check-targets:
+	cd $(CHECK_ROOT) && FLOW_DIR=$(CHECK_FLOW) TARGET_STAGES=$(TARGET_STAGES) \
+	    openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_targets.tcl

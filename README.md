@@ -1,0 +1,83 @@
+# Kallavesi-ISU
+
+Kallavesi-ISU is the issue unit of one core of a six-slot VLIW DSP. It holds
+decoded issue groups in a bundle buffer, checks all 24 operands of the next
+group against a scoreboard in one cycle, and issues the group whole, stalls
+it, or defers it into a replay queue when it depends on a load miss. Deferred
+groups replay in order, one per cycle, once their fill returns. The 512-bit
+L2 fill bus passes through the block in two register stages on its own
+clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
+
+![Placed layout, run D](doc/layout.png)
+
+*Placement of run D: SRAM macros grey, flops green, logic blue. Bundle buffer
+column on the west edge, replay queue rows north and south on the east side.*
+
+## Targets and results
+
+The block is **not signed off**. It is placed at full size; clock tree,
+routing and the whole `signoff` run are not yet done. The figures below come
+from the runs named beside them (records in `runs/`), on commit history up to
+the one that carries this README.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +12.1 ps, placed, ideal clocks | run D |
+| Hold, SS and FF | slack >= 0 | -7.4 ps at SS before the clock tree; FF not run | run D |
+| Starting utilization | 50% | 50.0% at the floorplan | run D, floorplan check |
+| SLVT share | <= 25% of cells | 6.4% | run D |
+| Static IR drop | <= 2% per rail | not measured | - |
+| Fill wakeup to replayed group | <= 6 cycles | 3 cycles | testbench `replay_latency` |
+| Throughput | one group per cycle | 100 groups per 100 cycles | testbench `workload` |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized netlist; no GDS yet | setup script, synthesis |
+| Cells | about 50,000 planned, 100,000 ceiling | 73,537 after synthesis | run D |
+| Sign-off | SIGNOFF PASS | not run as a whole | - |
+
+Figures that depend on the SRAM macros rest on their typical-only timing
+views, derated by 10%, and are estimates.
+
+## Status
+
+Closed: the specification (`doc/`), the Murphi models of the replay rules,
+the full-size RTL, the self-checking testbench and reference model, the
+constraints for both modes, and the flow through placement with placed
+timing inside 5% of the period. Open items stand in `signoff/pending`, each
+with its reason. Clock tree, routing, GDS, the ECO stage and the whole
+sign-off run are the next work.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the sign-off command, configured in `signoff/kallavesi_isu.toml`
+- OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, for synthesis
+  and the Tcl stages in `flow/`
+- Verilator and Icarus Verilog, for the testbench and own simulations
+- KLayout (Python module in `$PYTHON_EXE`), for layout pictures
+- rumur (Debian package), for `make model`
+
+## Use
+
+| Command | Does |
+|---|---|
+| `make test` | The landing checks that CI runs: lock, design, bench and mutants, the flow through placement, the early sign-off run and the floorplan check |
+| `make bench` | `signoff run --only lock,design,bench` |
+| `make synth`, `make floorplan`, `make place` | Flow stages; each saves a database under `build/flow/kallavesi_isu/` and reruns only when the content of its inputs changes |
+| `make model` | Both Murphi models (outside CI, about six minutes) |
+
+`build/` holds every result and is not committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register file model |
+| `tb/` | Testbench and reference model |
+| `model/` | Murphi models of the replay rules |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | ORFS configuration and the Tcl stages |
+| `scripts/` | CI script, floorplan check and layout picture |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, design review, integration notes, verification plan |
+| `runs/` | Run table and records |
+| `tests/cases/` | Directed cases from the model checking |
