@@ -60,6 +60,11 @@ its fill delay, or moves a shared fill to an offset of -1 to +2 cycles from
 its own report. A tag is reused only after its wakeup. Inputs that carry
 no meaning in a cycle (``wb_reg``, tags, ``opc_data``) carry random values.
 
+A protocol error is injected on a free port: a wakeup of an unused
+register, a miss with no load due or a fill of a tag without a miss. When
+every port of that kind is busy in the chosen cycle, the injection moves to
+the next cycle, so every injected error reaches the block.
+
 2. Reference model
 ==================
 
@@ -81,12 +86,26 @@ predicate 0 and both captures of each missing slot valid. A replayed load
 that misses rewrites its entry in place and blocks replay decisions for
 four cycles from d+5.
 
-Tracker occupancy, queue occupancy and the tagged or untagged state of a
-miss are kept as a range wherever the specification leaves them open: the
-cycle in which a freed tracker entry becomes visible, the order of two
-misses in one cycle, and whether an entry that replayed behind a rewritten
-older entry keeps its place until replay order passes it. A check that
-depends on them fails only when every value in the range fails.
+The model is built for N = 8 tracker entries (``TRACKER_ENTRIES``), the
+value of this release. The runs write N as the largest valid
+``TRACKER_LIMIT`` and N+1 as an out-of-range value.
+
+Queue occupancy is exact. Every entry keeps its position in decision order
+and the cycle in which it is released, which is cycle d+5 of a replay
+decision that brings no miss. The oldest position passes one released
+entry per cycle, starting in the cycle after the release. The decision in
+cycle d counts the positions from the oldest one up to the newest entry
+written by the end of cycle d-1, holes included. An entry rewritten in
+place keeps its position, and entries that replayed behind it stay in use
+until the oldest position passes them.
+
+Tracker occupancy and the tagged or untagged state of a miss are kept as a
+range wherever the specification leaves them open: the cycle in which a
+freed tracker entry becomes visible and the order of two misses in one
+cycle. A check that depends on them fails only when every value in the
+range fails. A miss that sees a wakeup of its tag in its own report cycle
+is taken as filled, never as untagged, so its entry does not wait for a
+free tracker entry.
 
 2.2 Execution order
 -------------------
@@ -116,9 +135,10 @@ specification that it enforces.
         cycle a+3
    3    The outcome, issue or defer, matches the model state of the   4.5
         decision cycle
-   4    No new group is decided while a stall rule certainly holds    4.5
+   4    No new group is decided while a stall rule certainly holds    4.5, 4.6
         (replay in the previous cycle, pending operand, tracker full,
-        queue full, store within five cycles of a load)
+        queue full, store within five cycles of a load); the queue
+        rule is judged on the exact count of entries in use
    5    No new group stalls while no stall rule can hold; with an     4.1, 4.5
         empty, idle block this makes the latency exactly a+4
    6    A replay is the oldest queued entry, with the expected header, 4.5, 4.6
@@ -206,10 +226,15 @@ replays that met no contention, and the run fails when none was measured.
 
 The exact cycle of a replay is checked only under the conditions of the
 latency table, and a replay of a deferred entry that needs no fill is
-bounded only by the drain and the progress timeout. Stall checks use the
-certain and possible ranges of section 2.1, so a stall is accepted
-whenever a replay candidate could be present or the tracker or queue
-count is within its open cycle. ``sts_idle`` and ``sts_error`` are checked
+bounded only by the drain and the progress timeout. A replay latency is
+judged only for the entry that is oldest in replay order when it is armed.
+An entry that becomes the oldest after its wakeup, because older entries
+replayed in between, gets no latency bound at all. The model also drops
+the exact three-cycle expectation when a replay was decided in either of
+the two cycles before the wakeup, a condition that the latency table does
+not list. Stall checks use the certain and possible ranges of section 2.1,
+so a stall is accepted whenever a replay candidate could be present or the
+tracker count is within its open cycle. ``sts_idle`` and ``sts_error`` are checked
 with the margins stated in section 3. Values of ``iss_operand`` at
 positions without ``capture_valid`` are not checked. The fill bus checker
 does not judge ``fill_out_data`` while ``fill_out_valid`` is 0.

@@ -22,7 +22,7 @@ database. A dash marks a figure the run did not reach.
 
 The records are:
 
-- :doc:`run_a` floorplan and flow on a stand-in netlist
-- :doc:`run_b` first placement of the full RTL
-- :doc:`run_c` scan flop sizes opened to repair
-- :doc:`run_d` tracker of eight and replay read-ahead
+- `run_a.rst <run_a.rst>`_ floorplan and flow on a stand-in netlist
+- `run_b.rst <run_b.rst>`_ first placement of the full RTL
+- `run_c.rst <run_c.rst>`_ scan flop sizes opened to repair
+- `run_d.rst <run_d.rst>`_ tracker of eight and replay read-ahead
