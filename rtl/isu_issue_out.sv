@@ -34,19 +34,23 @@ module isu_issue_out
     .gclk    (gclk)
   );
 
+  // Flags are reset and cleared between groups, so no control output is
+  // unknown after reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      o_valid <= 1'b0;
+      o_valid    <= 1'b0;
+      iss_replay <= 1'b0;
+      iss_defer  <= 1'b0;
     end else begin
-      o_valid <= dec_valid;
+      o_valid    <= dec_valid;
+      iss_replay <= dec_valid && dec_replay;
+      iss_defer  <= dec_valid && dec_defer;
     end
   end
 
   always_ff @(posedge gclk) begin
     o_group     <= dec_group;
     iss_operand <= dec_operand;
-    iss_replay  <= dec_replay;
-    iss_defer   <= dec_defer;
   end
 
   // Falls with the reset pin, before the next edge

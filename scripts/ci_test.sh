@@ -2,59 +2,72 @@
 # ----------------------------------------------------------------------------
 # ci_test.sh  Landing checks run by CI and by make test
 # ----------------------------------------------------------------------------
-set -euo pipefail
+set -uo pipefail
 
 CONFIG=signoff/kallavesi_isu.toml
 THREADS=${THREADS:-8}
+LOGS=build/ci
 failed=0
 passed=0
 
-step() {
+mkdir -p "$LOGS"
+
+record() {
     local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
+    local status=$2
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "=== $name: passed"
     else
         failed=$((failed + 1))
-        echo "=== $name: FAILED"
+        echo "=== $name: FAILED (log $LOGS/$name.log)"
+        tail -n 30 "$LOGS/$name.log"
     fi
 }
 
+# A signoff run passes here with PASS, OPEN or PARTIAL as its last line
 verdict() {
-    local log=$1
-    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+    tail -n 1 "$1" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Function: lock, design, bench, mutants
-function_checks() {
-    signoff run "$CONFIG" --only lock,design,bench,mutants -j "$THREADS" \
-        --out build/signoff/ci-function | tee build/ci-function.log
-    verdict build/ci-function.log
-}
+# ============================================================================
+# Function checks and the flow side by side
+# ============================================================================
 
-# Flow through global placement
-flow_checks() {
-    make place THREADS="$THREADS"
-}
+# The bench and mutants take four threads, the flow the rest
+(
+    signoff run "$CONFIG" --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function \
+        > "$LOGS/function.log" 2>&1
+    verdict "$LOGS/function.log"
+) &
+function_pid=$!
 
-# Constraints and taps on the placed database
-early_checks() {
-    signoff run "$CONFIG" --early build/flow/kallavesi_isu/3_place.odb -j "$THREADS" \
-        | tee build/ci-early.log
-    verdict build/ci-early.log
-}
+make place NUM_CORES=$((THREADS - 4)) > "$LOGS/flow.log" 2>&1
+record flow $?
 
-# Floorplan and scan targets
-floorplan_checks() {
-    openroad -exit -no_init scripts/check_floorplan.tcl
-}
+wait "$function_pid"
+record function $?
 
-step function function_checks
-step flow flow_checks
-step early early_checks
-step floorplan floorplan_checks
+# ============================================================================
+# Checks on the placed database
+# ============================================================================
+
+signoff run "$CONFIG" --early build/flow/kallavesi_isu/3_2_place.odb -j "$THREADS" \
+    --out build/signoff/ci-early > "$LOGS/early.log" 2>&1
+verdict "$LOGS/early.log"
+record early $?
+
+openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > "$LOGS/floorplan.log" 2>&1
+record floorplan $?
+
+make check-targets TARGET_STAGES=existing > "$LOGS/targets.log" 2>&1
+record targets $?
+
+make scan-shift CHECK_THREADS="$THREADS" > "$LOGS/scan.log" 2>&1
+record scan $?
+
+make reset-sim > "$LOGS/reset.log" 2>&1
+record reset $?
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

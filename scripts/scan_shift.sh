@@ -26,7 +26,6 @@ while [ $# -gt 0 ]; do
 done
 
 threads=${THREADS:-3}
-[ "$threads" -gt 3 ] && threads=3
 work=${SCAN_WORK:-build/checks/scan_shift}
 cells_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 rm -rf "$work"
