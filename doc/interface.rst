@@ -456,8 +456,8 @@ decided in cycles d+5 to d+8.
 The latency from a fill wakeup to the replayed group is as follows,
 counting the cycle in which ``ld_fill_valid`` is 1 as cycle 0, when the
 group's entry is next in replay order, it has no other miss, it was written
-at least eight cycles before the wakeup, and no queue write or replay miss
-falls in cycles 0 to 2.
+at least eight cycles before the wakeup, no queue write falls in cycles -8
+to 2, and no replay miss is processed in cycles 0 to 2.
 
 .. table:: Replay latency
 

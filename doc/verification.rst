@@ -227,14 +227,15 @@ replays that met no contention, and the run fails when none was measured.
 The exact cycle of a replay is checked only under the conditions of the
 latency table, and a replay of a deferred entry that needs no fill is
 bounded only by the drain and the progress timeout. A replay latency is
-judged only for the entry that is oldest in replay order when it is armed.
-An entry that becomes the oldest after its wakeup, because older entries
-replayed in between, gets no latency bound at all. The model also drops
-the exact three-cycle expectation when a replay was decided in either of
-the two cycles before the wakeup, a condition that the latency table does
-not list. Stall checks use the certain and possible ranges of section 2.1,
-so a stall is accepted whenever a replay candidate could be present or the
-tracker count is within its open cycle. ``sts_idle`` and ``sts_error`` are checked
-with the margins stated in section 3. Values of ``iss_operand`` at
-positions without ``capture_valid`` are not checked. The fill bus checker
-does not judge ``fill_out_data`` while ``fill_out_valid`` is 0.
+judged only for the entry that is oldest in replay order when its last fill
+wakeup arrives, or when it is written after that wakeup. An entry that
+becomes the oldest later, because older entries replayed after its wakeup,
+gets no latency bound at all. The model also drops the exact three-cycle
+expectation when a replay was decided in either of the two cycles before
+the wakeup, a condition that the latency table does not list. Stall checks
+use the certain and possible ranges of section 2.1, so a stall is accepted
+whenever a replay candidate could be present or the tracker count is within
+its open cycle. ``sts_idle`` and ``sts_error`` are checked with the margins
+stated in section 3. Values of ``iss_operand`` at positions without
+``capture_valid`` are not checked. The fill bus checker does not judge
+``fill_out_data`` while ``fill_out_valid`` is 0.
