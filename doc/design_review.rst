@@ -9,10 +9,20 @@ Each finding below is a concrete case that failed, with the fix as it now
 stands in the Kallavesi-ISU interface specification or the Kallavesi-ISU
 block specification, and the test or run that covers it.
 
-Testbench runs are named as in the block specification, section 8. The
+Testbench runs are named as in the block specification, section 8, and
+check numbers refer to the Kallavesi-ISU verification plan, section 3. The
 message model and the cycle model are the Murphi models run by
-``make model``. A row stays open until its covering test or run has passed
-on the current design.
+``make model``. Where a case is reached only by random traffic, the row
+says so. A row is passing when every test named for it exists and passes,
+and partial when they pass but part of the case is not shown, with the
+reason given. A row stays open while its run has not been made.
+
+Status is as of the commit that carries this file. At that commit the
+twelve testbench runs and 240 seeded runs pass, both models pass within
+the limits stated in the block specification, section 9, and the
+four-state reset simulation passes. Run D has been placed, and its database
+passes the floorplan check and the scan shift simulation. Nothing after
+placement has been run.
 
 1. Plan review
 ==============
@@ -24,7 +34,7 @@ The findings on ordinary operation are listed below.
 
 .. list-table:: Ordinary operation
    :header-rows: 1
-   :widths: 5 38 9 30 12 6
+   :widths: 5 30 8 25 20 12
 
    * - ID
      - Failing case
@@ -40,8 +50,9 @@ The findings on ordinary operation are listed below.
      - serious
      - A replayed load may miss. Its entry is rewritten in place and
        replay order returns to it (interface, section 4.6).
-     - ``chained_misses``, message model
-     - open
+     - ``chained_misses``, directed chained loads whose replay misses;
+       message model
+     - passing
    * - O2
      - With one miss outstanding, the next group reads the deferred r1 and
        five ready sources. Only four sources could be captured, so issue
@@ -50,8 +61,9 @@ The findings on ordinary operation are listed below.
      - Only the address sources of the two memory slots are captured, at
        fixed positions. Other ready sources become held, which defers a
        later writer (interface, sections 2.4 and 4.5).
-     - ``hazards``
-     - open
+     - ``hazards`` and ``chained_misses``, directed wide reader behind a
+       miss; stall check 5
+     - passing
    * - O3
      - The queue holds A (miss on r1), E (r1 <- r1+4), B (miss on r2) and
        F (r1 <- r2+1). After A and E replayed, r1 was marked clear and a
@@ -60,8 +72,9 @@ The findings on ordinary operation are listed below.
      - Deferred and held marks name the youngest writer or reader, and a
        replay clears only the marks that name it (interface, sections 4.2
        and 4.5).
-     - ``hazards``, cycle model
-     - open
+     - ``hazards`` and ``chained_misses``, directed youngest-writer
+       sequence; cycle model
+     - passing
    * - O4
      - A load group on the issue port in cycle 10 misses and is queued in
        cycle 14, the same cycle in which a deferred group and another
@@ -70,8 +83,11 @@ The findings on ordinary operation are listed below.
      - serious
      - A five-cycle history, with every queue write in cycle d+5, in
        decision order, at most one per cycle (interface, section 4.6).
-     - ``random`` with a one-write-per-cycle assertion, cycle model
-     - open
+     - Replay check 6 in ``chained_misses`` (a deferred group followed at
+       once by a load group that misses) and in ``tracker_full`` (missing
+       load groups back to back); random traffic in ``hazards`` and
+       ``random``; cycle model
+     - passing
    * - O5
      - Every group carries two loads. Reserving tracker entries for the six
        loads in flight stalled issue with 9 of 16 entries in use, and with
@@ -80,32 +96,37 @@ The findings on ordinary operation are listed below.
      - No reservation. A miss that finds the tracker full is queued
        untagged and replays once an entry is free (interface, sections 4.5
        and 4.6).
-     - ``tracker_full``
-     - open
+     - ``tracker_full``, directed untagged misses at ``TRACKER_LIMIT`` 1
+       and 2; stall check 5 in every run with loads
+     - partial, in the CI seeds the tracker fills only at limits of 1 to 3,
+       never at eight
    * - O6
      - The queue head's own destination is deferred by its own miss, so
        the head could be neither issued nor deferred.
      - minor
      - A replay candidate checks pending marks only (interface,
        section 4.5).
-     - ``replay_latency``, ``chained_misses``
-     - open
+     - ``replay_latency`` and ``chained_misses``, every replay of a group
+       queued by its own miss
+     - passing
    * - O7
      - Selecting 4 of 18 sources for capture needs 12 bits that the header
        does not have.
      - minor
      - Fixed capture positions and four ``capture_valid`` bits in the
        header (interface, sections 2.1 and 2.4).
-     - ``replay_latency``
-     - open
+     - Replay check 6 of ``iss_operand`` and the capture-valid bits, in
+       ``replay_latency`` and every run with replays
+     - passing
    * - O8
      - Queue-write contention was stated as C+1 cycles, but it lasts L+1
        cycles or more.
      - minor
      - Stated as L+2 cycles, with one cycle of delay per queue write
        (block specification, section 7, and interface, section 4.6).
-     - ``replay_latency``
-     - open
+     - ``replay_latency``, bound of check 8
+     - partial, every replay measured in the CI seed took 3 cycles, so no
+       contention is recorded
 
 1.2 Limits, errors and mode changes
 -----------------------------------
@@ -114,7 +135,7 @@ The findings on limits, errors and mode changes are listed below.
 
 .. list-table:: Limits, errors and mode changes
    :header-rows: 1
-   :widths: 5 38 9 30 12 6
+   :widths: 5 30 8 25 20 12
 
    * - ID
      - Failing case
@@ -128,16 +149,18 @@ The findings on limits, errors and mode changes are listed below.
      - serious
      - An entry is replayable only when none of its tagged misses is
        outstanding (interface, section 4.6).
-     - ``chained_misses``
-     - open
+     - ``chained_misses`` and ``offsets``, directed two misses in one group
+       with fills in both orders; replay check 7
+     - passing
    * - L2
      - With 255 of 256 entries in use, a deferred group takes the last
        entry while a miss decided two cycles earlier still needs one.
      - serious
      - The queue-full stall counts every group of the last five cycles
        that may need an entry (interface, section 4.5).
-     - ``queue_full``
-     - open
+     - ``queue_full``, ``QUEUE_LIMIT`` 8 with deferred readers behind a long
+       fill, then random misses; stall check 4
+     - passing
    * - L3
      - A second load to line T is reported as a miss in the same cycle as
        T's fill wakeup. The wakeup missed the new tracker entry and the
@@ -146,8 +169,9 @@ The findings on limits, errors and mode changes are listed below.
      - A wakeup in the same cycle as a miss with its tag is seen by that
        miss, and the data cache must not report a miss on a tag whose
        wakeup it has already sent (interface, section 4.3).
-     - ``offsets``, message model
-     - open
+     - ``offsets``, directed offsets -1 to +2 and random same-cycle
+       wakeups; message model
+     - partial, neither model is shown to fail without the same-cycle bypass
    * - L4
      - ``core_rst_n`` falls. The second synchronizer flop had become a
        scan flop without reset, ``bnd_ready`` stayed high for two more
@@ -157,16 +181,18 @@ The findings on limits, errors and mode changes are listed below.
        ``bnd_ready``, ``iss_valid`` and ``fill_out_valid`` gated by the
        synchronized reset (interface, section 5, and block specification,
        section 4.2).
-     - ``reset_core``, ``reset_l2``
-     - open
+     - ``reset_core``, ``reset_l2`` and the four-state reset simulation,
+       all on the RTL
+     - partial, no reset run on the scanned netlist, where the fault arose
    * - L5
      - A fill stage gated by the incoming valid keeps its own valid flop at
        1 and repeats the last beat.
      - minor
      - Valid flops are never gated, only data flops (interface,
        section 1.5, and block specification, section 4.3).
-     - ``reset_l2``, ``random``
-     - open
+     - Fill bus check 13 in every run, with random gaps between beats;
+       ``reset_l2``
+     - passing
 
 1.3 Budgets
 -----------
@@ -175,7 +201,7 @@ The findings on area, pins, timing and power are listed below.
 
 .. list-table:: Budgets
    :header-rows: 1
-   :widths: 5 38 9 30 12 6
+   :widths: 5 30 8 25 20 12
 
    * - ID
      - Failing case
@@ -189,16 +215,18 @@ The findings on area, pins, timing and power are listed below.
      - serious
      - A 40 um span with pins alternating on M5 and M7, and the fill clock
        and reset beside it (block specification, section 5.3).
-     - floorplan check in CI, placement run
-     - open
+     - Floorplan check in CI (pin sides and layers, fill order, 40 um
+       span); placement run D
+     - passing
    * - B2
      - The issue core held 34,600 cells in 6,640 um2, 84% locally.
      - serious
      - Narrower bundle column and east strip, with the history and queue
        logic beside the macro rows, for about 45% locally (block
        specification, section 5.2).
-     - placement run
-     - open
+     - Placement run D
+     - partial, run D has no density or congestion figure, and synthesis gives
+       73,537 cells against about 52,000 planned
    * - B3
      - The one-cycle decision loop takes about 1,250 ps at SS in RVT
        (880 ps all SLVT) against 915 ps available.
@@ -206,8 +234,8 @@ The findings on area, pins, timing and power are listed below.
      - Operand states are looked up one cycle early and registered, and
        the decision cycle only corrects them by compares (block
        specification, sections 2.2 and 2.3).
-     - placement run, signoff timing
-     - open
+     - Placed timing of run D; signoff timing
+     - partial, +12.1 ps placed with ideal clocks, routed timing not run
    * - B4
      - Using the tracker match in the decision cycle adds about 325 ps to
        the loop.
@@ -215,8 +243,9 @@ The findings on area, pins, timing and power are listed below.
      - The match is registered first, for a latency of 3 cycles with the
        entry read ahead and 5 without (block specification, sections 2.3
        and 7, and interface, section 4.6).
-     - ``replay_latency``, signoff timing
-     - open
+     - ``replay_latency`` (3 cycles); placed timing of run D; signoff
+       timing
+     - partial, routed timing not run
    * - B5
      - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
        the stock style.
@@ -224,21 +253,21 @@ The findings on area, pins, timing and power are listed below.
      - M5 straps over every macro, full-width M8 and M9 straps over the
        rows, feed points spread under the bumps, and the 2% shared between
        the mesh and the lower layers (block specification, section 5.4).
-     - signoff ir
+     - ``signoff`` ir check on the routed block
      - open
    * - B6
      - The cell estimate left out about 7,700 hold and scan buffers.
      - minor
      - Included in the estimate (block specification, section 1).
-     - placement run
-     - open
+     - Synthesis and placement cell counts of runs B to D
+     - partial, 73,537 cells against the 52,000 estimate, before hold buffers
    * - B7
      - SRAM clock pins hung on leaf nets after clock tree synthesis add
        about 45 ps to those leaves.
      - minor
      - Each SRAM clock pin gets its own buffer on the nearest branch before
        skew and hold repair (block specification, section 4.4).
-     - clock tree report
+     - Clock tree report of skew and SRAM clock arrival
      - open
 
 2. Review of the replay and ordering rules
@@ -248,7 +277,7 @@ The cases of the second review are listed below.
 
 .. list-table:: Replay and ordering rules
    :header-rows: 1
-   :widths: 5 38 9 30 12 6
+   :widths: 5 30 8 25 20 12
 
    * - ID
      - Failing case
@@ -265,8 +294,9 @@ The cases of the second review are listed below.
        five cycles. A group with a load is deferred while a queued group
        holds a store, and a group with a store while a queued group holds
        any memory operation (interface, section 4.5).
-     - ``memorder``
-     - open
+     - ``memorder``, directed loads and stores around queued groups;
+       order check 9
+     - passing
    * - S2
      - A load guarded by p3 misses. Before its miss is known, a younger
        group writes p3 false. The replayed load reads the new p3 and is
@@ -274,8 +304,9 @@ The cases of the second review are listed below.
      - serious
      - A group queued by a miss has the guards of its missing loads
        replaced by predicate 0 (interface, section 4.6).
-     - ``hazards``
-     - open
+     - ``hazards`` and ``chained_misses``, directed guard rewrite behind a
+       miss; replay check 6
+     - passing
    * - S3
      - Group A is deferred in cycle d-1 and reads r5 without a capture.
        Group B, decided in cycle d, writes r5. B's early lookup did not see
@@ -286,8 +317,9 @@ The cases of the second review are listed below.
        sections 4.2 and 4.5). The correction compares the candidate's
        destinations with the uncaptured sources and guards of the group
        deferred one cycle before (block specification, section 2.3).
-     - ``hazards``, cycle model
-     - open
+     - ``hazards`` and ``chained_misses``, directed writer of a held
+       register; cycle model
+     - passing
    * - S4
      - Replayed load A writing r1 misses again. Replayed group B reads r1
        and stalls on its pending mark. The miss report clears the mark, and
@@ -296,8 +328,9 @@ The cases of the second review are listed below.
      - The miss of a replayed load is processed in cycle d+5, the entries
        read ahead are discarded, no replay is decided in cycles d+5 to d+8,
        and replay order returns to A (interface, section 4.6).
-     - ``chained_misses``, cycle model
-     - open
+     - ``chained_misses``, directed replayed reader of a load that misses
+       again; replay check 7; cycle model
+     - partial, the cycle model does not fail without the suppression in d+5
    * - S5
      - Replayed loads A and B, decided in consecutive cycles, both miss.
        A's miss returns replay order to A, then B's miss moves it on to B,
@@ -305,8 +338,9 @@ The cases of the second review are listed below.
      - serious
      - Replay order returns to the oldest queued entry and never passes an
        older one (interface, section 4.6).
-     - ``chained_misses``, message model
-     - open
+     - ``chained_misses``, directed consecutive replay misses; message
+       model
+     - passing
    * - S6
      - With the tracker full, a miss is queued untagged. Its fill wakeup
        finds no tracker entry and sets ``sts_error`` in normal operation.
@@ -314,5 +348,6 @@ The cases of the second review are listed below.
      - A fill wakeup is an error only when no miss, tagged or untagged, is
        outstanding on its tag (interface, section 4.7). The block keeps one
        outstanding bit per tag (block specification, section 1).
-     - ``tracker_full``, ``config_errors``
-     - open
+     - ``tracker_full``, directed fill of an untagged miss;
+       ``config_errors``, fill of a tag with no miss
+     - passing
