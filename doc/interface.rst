@@ -55,9 +55,11 @@ until the transfer. ``bnd_ready`` does not depend on ``bnd_valid``.
 ---------------------------------------------------------------
 
 The issue port carries one group per cycle and has no back-pressure.
-``iss_group``, ``iss_operand``, ``iss_replay`` and ``iss_defer`` are
-meaningful only while ``iss_valid`` is 1. All feedback ports are sampled at
-every rising edge of ``core_clk``.
+``iss_group`` and ``iss_operand`` are meaningful only while ``iss_valid`` is
+1. ``iss_replay`` and ``iss_defer`` are 0 whenever ``iss_valid`` is 0,
+except from the assertion of ``core_rst_n`` to the next rising edge of
+``core_clk``. All feedback ports are sampled at every rising edge of
+``core_clk``.
 
 .. table:: Issue output ports
 
@@ -442,7 +444,9 @@ use is written as untagged. A fill wakeup frees every entry with its tag.
 
 A queued entry is replayable when it has no tagged miss outstanding and,
 if it has an untagged miss, fewer than ``TRACKER_LIMIT`` tracker entries
-are in use. Entries replay in queue order, one per cycle at most.
+are in use. Entries replay in queue order, one per cycle at most. Queued
+entries that are replayable and read ahead, and whose operands are not
+pending, replay in consecutive cycles.
 
 A replayed load can miss again. Its entry is then rewritten in place with
 only the missing slots valid, predicate 0 as guard and the new captures,

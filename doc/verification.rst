@@ -38,8 +38,12 @@ applies both resets at their minimum length of four cycles.
 The driver offers one group or configuration packet at a time on the
 bundle input and holds it until the transfer. Directed items come first,
 then random groups with random gaps. Random groups draw registers from a
-small pool so that dependencies are frequent, put loads and stores in slots
-0 and 1 only, and never write one register from two slots.
+small set of general registers and predicates so that dependencies are
+frequent. The set is drawn again from the whole register file every 150
+groups, so every register ID is decoded over a run. Predicates are written
+by short, long-latency and load operations, and about 2% of the written
+destinations are p0. Random groups put loads and stores in slots 0 and 1
+only, and never write one register from two slots.
 
 1.2 Execute units and data cache
 --------------------------------
@@ -136,17 +140,19 @@ specification that it enforces.
    3    The outcome, issue or defer, matches the model state of the   4.5
         decision cycle
    4    No new group is decided while a stall rule certainly holds    4.5, 4.6
-        (replay in the previous cycle, pending operand, tracker full,
-        queue full, store within five cycles of a load); the queue
-        rule is judged on the exact count of entries in use
+        (replay in the previous cycle, pending operand, tracker
+        full, queue full, store within five cycles of a load); the
+        queue rule is judged on the exact count of entries in use
    5    No new group stalls while no stall rule can hold; with an     4.1, 4.5
         empty, idle block this makes the latency exactly a+4
-   6    A replay is the oldest queued entry, with the expected header, 4.5, 4.6
-        valid slots, guards and ``iss_operand``, and ``iss_defer`` = 0
+   6    A replay is the oldest queued entry, with the expected        4.5, 4.6
+        header, valid slots, guards and ``iss_operand``, and
+        ``iss_defer`` = 0
    7    No replay is decided before its queue write, before the fill  4.6
-        wakeup of its tagged misses plus two cycles, with the tracker
-        full while untagged, within four cycles of a replay miss, with
-        a pending operand or a store within five cycles of a load
+        wakeup of its tagged misses plus two cycles, with the
+        tracker full while untagged, within four cycles of a replay
+        miss, with a pending operand or a store within five cycles
+        of a load
    8    Replay takes exactly 3 cycles from the fill wakeup under the  4.6
         conditions of the latency table, and otherwise at most 5
         cycles plus one per queue write in cycles 1 to 3
@@ -154,8 +160,8 @@ specification that it enforces.
         order (section 2.2 of this plan)
    10   ``sts_error`` rises within four cycles of a protocol error,   4.7
         stays set until reset, and is never set without one
-   11   ``sts_idle`` is clear while the block holds work and set once 4.8
-        it has been empty for nine cycles
+   11   ``sts_idle`` is clear while the block holds work and set      4.8
+        once it has been empty for nine cycles
    12   ``bnd_ready`` and ``iss_valid`` fall at once when             5
         ``core_rst_n`` asserts, stay 0 in reset and rise at the
         second or third edge after release (at the first edge in
@@ -168,8 +174,11 @@ specification that it enforces.
    14   A group behind a configuration packet is decided only after   4.5
         the packet could apply, and the limits take effect
    15   The run drains: every group decided, the queue empty, every   4.6
-        load complete; no group leaves the issue port for 2000 cycles
-        while work is outstanding is a failure
+        load complete; no group leaves the issue port for 2000
+        cycles while work is outstanding is a failure
+   16   ``iss_replay`` and ``iss_defer`` are 0 in every cycle in      1.3
+        which ``iss_valid`` is 0, from the second edge of a core
+        reset on
    ==== ============================================================ ==========
 
 4. Runs
@@ -187,15 +196,20 @@ listed below with what they drive and the figure that they print.
                       long-latency results read only after their
                       wakeup, a store phase between two load phases
    ``replay_latency`` Isolated misses with fills long after and      ``replay_latency_cycles``
-                      shortly after the queue write, then light
-                      random traffic
-   ``hazards``        Guard rewrite behind a miss, held reader and
-                      writer, wide reader, youngest writer, then
-                      dependent random traffic with misses
-   ``chained_misses`` Model-checker cases of the replay rules,
-                      replayed loads that miss again, consecutive
-                      replay misses, two misses per group with fills
-                      in both orders, chained load addresses
+                      shortly after the queue write, the oldest of
+                      five outstanding misses filled first, then
+                      light random traffic
+   ``hazards``        Register walk and held walk over all 191
+                      registers, guard rewrite behind a miss, held
+                      reader and writer, wide reader, youngest
+                      writer, then dependent random traffic with
+                      misses
+   ``chained_misses`` Groups piling up behind a stall and then
+                      arriving with gaps, model-checker cases of the
+                      replay rules, replayed loads that miss again,
+                      consecutive replay misses, two misses per
+                      group with fills in both orders, chained load
+                      addresses
    ``tracker_full``   Untagged misses at ``TRACKER_LIMIT`` 1 and 2,
                       their fills, limits out of range
    ``queue_full``     ``QUEUE_LIMIT`` 8 with a long fill behind a
@@ -207,13 +221,39 @@ listed below with what they drive and the figure that they print.
                       groups, store in the five cycles after a load
    ``config_errors``  Random configuration packets, then each
                       protocol error followed by a core reset
-   ``reset_core``     ``core_rst_n`` at minimum length in mid-traffic,
-                      one longer reset, one reset in test mode
-   ``reset_l2``       ``l2_rst_n`` asserted in each cycle of a beat's
-                      passage, both resets together, fill gaps
+   ``reset_core``     ``core_rst_n`` at minimum length in
+                      mid-traffic, one longer reset, six resets
+                      inside runs of back-to-back replays, one reset
+                      in test mode
+   ``reset_l2``       ``l2_rst_n`` asserted in each cycle of a
+                      beat's passage with a beat on every edge
+                      across the release, both resets together,
+                      fill gaps
    ``random``         Random traffic, configuration packets and a
                       core reset with another seed
    ================== ============================================== ============================
+
+The register walk takes each general register and predicates 1 to 63 in
+turn. A load of the register misses and two readers arrive while it waits
+in the queue. A second miss then defers a group that writes the register
+with a long-latency operation, loads a register with the same low four
+bits in slot 0 and reads the register without a capture. Directly behind
+it come a write of p0 in slot 1, which must issue, and a second writer in
+slot 2, which must be deferred, then further readers before and after the
+replay.
+
+The held walk also takes every register in turn. A missing load defers
+an older group, a second load that misses with a long fill issues next,
+and a younger group that reads the register without a capture is deferred
+behind it. The older group replays while the second load still waits, and
+a writer of the register that follows must be deferred, because the
+younger reader still holds it.
+
+The resets inside replays wait until two replays have left the issue port
+in consecutive cycles and then assert ``core_rst_n``, so that the first
+reset edge falls on a replay decision. The run fails when no such pair of
+replays appears within 400 cycles, because the reset would then test
+nothing.
 
 ``issue_rate_pct`` is the number of groups on the issue port per 100 cycles
 over a 500-cycle window of the workload's first load phase, and the run
@@ -238,4 +278,9 @@ whenever a replay candidate could be present or the tracker count is within
 its open cycle. ``sts_idle`` and ``sts_error`` are checked with the margins
 stated in section 3. Values of ``iss_operand`` at positions without
 ``capture_valid`` are not checked. The fill bus checker does not judge
-``fill_out_data`` while ``fill_out_valid`` is 0.
+``fill_out_data`` while ``fill_out_valid`` is 0. A beat sampled at the
+second edge after ``l2_rst_n`` rises may be passed or dropped, as the
+specification allows, so a synchronizer that releases one edge early is
+not detected. Replays of entries that are ready together are not required
+to leave the issue port in consecutive cycles, except that the resets
+inside replays need one such pair.
