@@ -281,6 +281,16 @@ stated in section 3. Values of ``iss_operand`` at positions without
 ``fill_out_data`` while ``fill_out_valid`` is 0. A beat sampled at the
 second edge after ``l2_rst_n`` rises may be passed or dropped, as the
 specification allows, so a synchronizer that releases one edge early is
-not detected. Replays of entries that are ready together are not required
-to leave the issue port in consecutive cycles, except that the resets
-inside replays need one such pair.
+not detected. The specification requires replayable entries to replay in consecutive
+cycles (interface specification, section 4.6), but the bench checks this
+only where the resets inside replays need one such pair. The tracker is
+filled only at limits of 1 to 3 by configuration, so a full tracker at its
+reset size of eight entries is never reached.
+
+The mutant draw of the sign-off command leaves three survivors. A
+synchronizer that releases ``l2_rst_n`` one edge early is allowed by the
+second-or-third-edge rule above. An inverted bit of the history stamp
+still gives eight distinct stamps for a five-stage history, so it changes
+no output, although this was not proved in the time allowed. A disabled
+read-ahead bypass slows only entries written at or after their fill
+wakeup, for which the specification gives a bound and no exact latency.
