@@ -31,6 +31,7 @@ the one that carries this README.
 | Throughput | one group per cycle | 100 groups per 100 cycles | testbench `workload` |
 | Withdrawn shapes in netlist and GDS | none | none in the synthesized netlist; no GDS yet | setup script, synthesis |
 | Cells | about 50,000 planned, 100,000 ceiling | 73,537 after synthesis | run D |
+| Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; coverage passes; 29 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` |
 | Sign-off | SIGNOFF PASS | not run as a whole | - |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
@@ -39,9 +40,16 @@ views, derated by 10%, and are estimates.
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the replay rules,
-the full-size RTL, the self-checking testbench and reference model, the
-constraints for both modes, and the flow through placement with placed
-timing inside 5% of the period. Open items stand in `signoff/pending`, each
+the full-size RTL, the self-checking testbench and reference model with
+coverage and mutants passing, the constraints for both modes, the flow
+through placement with placed timing inside 5% of the period, the early
+sign-off run on the placed database, the scan shift simulation through all
+eight chains and the four-state reset simulation.
+
+Known misses: synthesis gives about 73,500 cells against the planned
+50,000 (the scoreboard lookups for four candidate groups dominate), hold is
+not yet repaired, and the weaknesses of the testbench are listed in the
+verification plan, section 5. Open items stand in `signoff/pending`, each
 with its reason. Clock tree, routing, GDS, the ECO stage and the whole
 sign-off run are the next work.
 
