@@ -31,7 +31,18 @@ model:
 # ============================================================================
 
 include flow/flow.mk
+include flow/back.mk
 include scripts/checks.mk
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Whole run on the routed block, then the project's own checks
+signoff: gds
+	mkdir -p build/logs
+	signoff run $(CONFIG) -j $(THREADS) | tee build/logs/signoff.log
+	$(MAKE) checks
 
 # ============================================================================
 # Continuous integration

@@ -18,6 +18,7 @@ database. A dash marks a figure the run did not reach.
    B     Placement               72,022     +4.5      0       -7.4     0        --    16,809
    C     Placement               74,866     +34.5     0       -7.4     0        --    17,163
    D     Placement               73,537     +12.1     0       -7.4     --       --    16,941
+   E     Detailed route, stopped 74,866     +0.5      0       +9.4     0        75801 --
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -26,3 +27,4 @@ The records are:
 - `run_b.rst <run_b.rst>`_ first placement of the full RTL
 - `run_c.rst <run_c.rst>`_ scan flop sizes opened to repair
 - `run_d.rst <run_d.rst>`_ tracker of eight and replay read-ahead
+- `run_e.rst <run_e.rst>`_ first clock tree and routing

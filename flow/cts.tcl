@@ -1,0 +1,240 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, SRAM clock taps and timing repair
+# ----------------------------------------------------------------------------
+
+source flow/two_corners.tcl
+read_db $::env(FLOW_DIR)/3_2_place.odb
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# The platform estimates clock wires at 51 ohm/um, while the trees are
+# routed on M4 to M7 and M5 has 19.
+set_wire_rc -clock -layer M5
+
+# ============================================================================
+# SRAM clock pins off the clock nets
+# ============================================================================
+
+# The tree builder would put the twelve SRAMs on a macro tree of their own,
+# clocked well before the registers. Their clock pins are disconnected here
+# and tapped from the register tree once it is built.
+set clock_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $source]] getNet]
+        lappend clock_nets [$net getName]
+    }
+}
+
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $clock_nets} {
+            dict lappend sram_clock_pins [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [dict size $sram_clock_pins] SRAMs taken off the clock nets"
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+set tree_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis \
+    -root_buf $tree_buffer \
+    -buf_list $tree_buffer \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ============================================================================
+# SRAM clock taps
+# ============================================================================
+
+# Collects the buffers and inverters of a tree below a net, stopping at
+# clock gates, so that the gated branches are left alone.
+proc tree_buffers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend found $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A leaf buffer drives registers and no further tree buffer. Buffers that
+# feed clock gates higher up the tree do not count.
+proc is_leaf {buffer} {
+    set drives_register 0
+    foreach output [$buffer getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $load]} {
+                return 0
+            }
+            if {[regexp {^(SDF|DFF)} $load]} {
+                set drives_register 1
+            }
+        }
+    }
+    return $drives_register
+}
+
+# Each SRAM gets its own buffer of the leaf's size, fed from the net that
+# feeds the nearest leaf buffer, so the SRAM sits at the same depth as the
+# registers around it and not one buffer below them.
+set leaves [dict create]
+foreach net_name [lsort -unique $clock_nets] {
+    set net [$block findNet $net_name]
+    set found {}
+    foreach buffer [tree_buffers $net] {
+        if {[is_leaf $buffer]} {
+            lappend found $buffer
+        }
+    }
+    dict set leaves $net_name $found
+}
+
+set tap_index 0
+dict for {name pins} $sram_clock_pins {
+    set sram [$block findInst $name]
+    set box  [$sram getBBox]
+    set first_pin [$sram findITerm [lindex $pins 0 0]]
+    lassign [$first_pin getAvgXY] found_pin pin_x pin_y
+    if {!$found_pin} {
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set net_name [lindex $pins 0 1]
+
+    set nearest ""
+    set best 0
+    foreach leaf [dict get $leaves $net_name] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        set branch [$block findNet $net_name]
+        set master [$db findMaster $tree_buffer]
+    } else {
+        set branch [[$nearest findITerm A] getNet]
+        set master [$nearest getMaster]
+    }
+
+    set tap [odb::dbInst_create $block $master "sram_clk_tap_$tap_index"]
+    set tap_net [odb::dbNet_create $block "sram_clk_tap_${tap_index}_net"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $branch
+    [$tap findITerm Y] connect $tap_net
+    foreach pin $pins {
+        [$sram findITerm [lindex $pin 0]] connect $tap_net
+    }
+
+    # Placed just outside the pin edge, on the side that faces the logic
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+        set tap_x [expr {[$box xMin] - 2000}]
+    } else {
+        set tap_x [expr {[$box xMax] + 2000}]
+    }
+    $tap setLocation $tap_x $pin_y
+    $tap setPlacementStatus PLACED
+    puts [format "cts: %s behind %s on %s (%.1f um from the leaf)" $name [$tap getName] \
+        [$branch getName] [ord::dbu_to_microns $best]]
+    incr tap_index
+}
+
+# ============================================================================
+# Timing repair at both corners
+# ============================================================================
+
+# The SDC is read again once the tree exists, so that every port budget
+# counts from the mean arrival at the registers by a reference pin.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# The platform bars every scan flop, which would leave each SDFH at the x1
+# drive it got from the swap, so SDFH sizes are opened to repair. The HB
+# delay cells stay barred: one of them takes 200 ps at SS, and hold repair
+# put them on nets whose other loads were on the decision loop.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Scan enable and test mode are left free, so shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Hold is repaired to 10 ps beyond the 8 ps uncertainty, for the change from
+# estimated to extracted parasitics.
+set hold_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(FLOW_DIR)/4_cts.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/4_cts_hold.rpt
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_latency -digits 1 > $reports/4_cts_latency.rpt
+puts [format "cts: setup wns %.1f ps tns %.1f ps at slow, hold wns %.1f ps at fast" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+puts "cts: [llength [$block getInsts]] instances"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators

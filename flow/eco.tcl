@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed block with extracted parasitics
+# ----------------------------------------------------------------------------
+
+source flow/two_corners.tcl
+read_db $::env(FLOW_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# ============================================================================
+# Parasitics per corner
+# ============================================================================
+
+# Sign-off's own parasitics are used when ECO_PARASITICS names the folder
+# that holds them (SS.spef and FF.spef). Otherwise the routed block is
+# extracted here with the kit's rules, which are the same for both corners.
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    set slow_spef $::env(ECO_PARASITICS)/SS.spef
+    set fast_spef $::env(ECO_PARASITICS)/FF.spef
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set slow_spef $::env(FLOW_DIR)/5_2_route.spef
+    set fast_spef $slow_spef
+    write_spef $slow_spef
+}
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+
+# ============================================================================
+# Violations
+# ============================================================================
+
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+proc eco_figures {} {
+    global slow fast
+    return [list \
+        [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+        [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+# Scan enable and test mode are free during repair, as in the earlier stages.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+set before [eco_figures]
+lassign $before setup_wns setup_tns hold_wns slews caps
+puts [format "eco: before setup wns %.1f ps tns %.1f ps, hold wns %.1f ps, %d slew and %d capacitance violations" \
+    {*}$before]
+
+set failing [expr {$setup_wns < 0 || $hold_wns < 0 || $slews > 0 || $caps > 0}]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {$failing} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+
+    # Each instance is recorded with its master and place, so that the
+    # wires of every net whose pins change can be removed before rerouting.
+    proc placement_snapshot {} {
+        set snapshot [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        return $snapshot
+    }
+    set old_cells [placement_snapshot]
+
+    # Buffer removal and pin swaps would change nets without touching their
+    # cells, so both are left out here.
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin 5 -verbose
+
+    # Only new and resized cells move in legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $old_cells $name] && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set new_cells [placement_snapshot]
+    set touched {}
+    dict for {name state} $new_cells {
+        if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq $state} {
+            continue
+        }
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+
+    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route \
+        -output_drc $reports/6_eco_drc.rpt \
+        -verbose 1
+
+    if {![design_is_routed]} {
+        error "eco: some nets are not routed"
+    }
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(FLOW_DIR)/6_eco.spef
+    read_spef -corner slow $::env(FLOW_DIR)/6_eco.spef
+    read_spef -corner fast $::env(FLOW_DIR)/6_eco.spef
+    puts [format "eco: after setup wns %.1f ps tns %.1f ps, hold wns %.1f ps, %d slew and %d capacitance violations" \
+        {*}[eco_figures]]
+} else {
+    puts "eco: nothing fails, the routed block is kept as it is"
+}
+
+write_db $::env(FLOW_DIR)/6_eco.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/6_eco_hold.rpt
+puts [format "eco: functional setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" \
+    {*}[lrange [eco_figures] 0 2]]
+report_design_area

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# final.tcl  Fill, supply connection, final database and GDS
+# ----------------------------------------------------------------------------
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_db $::env(FLOW_DIR)/6_eco.odb
+
+set block [ord::get_db_block]
+set design [$block getName]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+# Plain fillers of every threshold close each row. Decap cells are left out,
+# because their metal can break spacing to the finished routes.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# ============================================================================
+# Database, DEF and netlist
+# ============================================================================
+
+write_db  $::env(FLOW_DIR)/6_final.odb
+write_def $::env(FLOW_DIR)/6_final.def
+
+set physical_only {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend physical_only [$master getName]
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $::env(FLOW_DIR)/6_final.v
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# KLayout reads the LEF files named in the technology file relative to the
+# DEF's folder, and streams a GDS without vias if it cannot find them, so the
+# technology file is written there with relative paths.
+set template [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
+set technology [read $template]
+close $template
+set lef_entries ""
+foreach lef $::env(LEF_FILES) {
+    set relative [exec realpath --relative-to=$::env(FLOW_DIR) $lef]
+    append lef_entries "<lef-files>$relative</lef-files>"
+}
+regsub {<lef-files>.*</lef-files>} $technology $lef_entries technology
+set lyt_file $::env(FLOW_DIR)/6_final.lyt
+set output [open $lyt_file w]
+puts -nonewline $output $technology
+close $output
+
+# Cells stay instances of the kit's cell layouts. The fakeram and fakeregfile
+# macros have no layout in the kit, so they stream as empty cells.
+set cell_gds {}
+foreach vt {L R SL} {
+    lappend cell_gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set stream_log $::env(FLOW_DIR)/logs/6_final_stream.log
+set status [catch {
+    exec klayout -zz \
+        -rd design_name=$design \
+        -rd in_def=$::env(FLOW_DIR)/6_final.def \
+        -rd in_files=[join $cell_gds " "] \
+        -rd seal_file= \
+        -rd out_file=$::env(FLOW_DIR)/6_final.gds \
+        -rd tech_file=$lyt_file \
+        -rd layer_map= \
+        -r $flow_home/util/def2stream.py > $stream_log 2>@1
+} message]
+if {$status} {
+    error "final: GDS stream failed, see $stream_log: $message"
+}
+puts "final: [file size $::env(FLOW_DIR)/6_final.gds] bytes of GDS"
+
+report_design_area

@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# groute.tcl  Global routing, repair on routed estimates, antennas
+# ----------------------------------------------------------------------------
+
+source flow/two_corners.tcl
+read_db $::env(FLOW_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+# Signals on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and
+# M8 and M9 only the power mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.15
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Overflow stops the stage here with the congestion report, since a
+# congested route does not become routable by repair.
+set congestion $reports/5_1_congestion.rpt
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose} message]} {
+    puts "groute: global routing overflows, see $congestion"
+    write_db $::env(FLOW_DIR)/5_1_groute_failed.odb
+    error $message
+}
+
+# ============================================================================
+# Repair on routed parasitics
+# ============================================================================
+
+set hold_margin 10
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# A diode is inserted only where the technology states antenna rules and the
+# library has a diode cell. The ASAP7 technology LEF has neither, so the
+# check below is expected to find nothing.
+set diode ""
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            set diode [$master getName]
+        }
+    }
+}
+if {$diode ne ""} {
+    repair_antennas $diode -iterations 5 -ratio_margin 30
+    check_placement -verbose
+} else {
+    puts "groute: no antenna diode in the libraries, repair skipped"
+}
+
+write_db $::env(FLOW_DIR)/5_1_groute.odb
+write_guides $::env(FLOW_DIR)/5_1_groute.guide
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -global_routing
+
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/5_1_groute_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/5_1_groute_hold.rpt
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+puts [format "groute: setup wns %.1f ps tns %.1f ps at slow, hold wns %.1f ps at fast" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]
+puts "groute: [llength [$block getInsts]] instances"
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
