@@ -267,8 +267,9 @@ The findings on area, pins, timing and power are listed below.
      - minor
      - Each SRAM clock pin gets its own buffer on the nearest branch before
        skew and hold repair (block specification, section 4.4).
-     - Clock tree report of skew and SRAM clock arrival
-     - open
+     - Clock tree report of skew and SRAM clock arrival (run E: SRAM
+       clock pins 16 to 45 ps after the register mean at SS)
+     - partial: the tree of run E was not carried to a clean route
 
 2. Review of the replay and ordering rules
 ==========================================

@@ -52,6 +52,11 @@ estimates that the first synthesis replaces.
 The sum is about 52,000 cells with 16 tracker entries. The entry count N
 may lie between 8 and 24 and is set from the first synthesis so that the
 total comes nearest the planned 50,000. Each entry costs about 100 cells.
+The first synthesis of the full RTL gave 72,022 cells, well above the
+estimate, because the early lookup for four candidate groups (P, G and two
+read-ahead entries) and the 9-bit writer and reader names of the
+scoreboard are larger than planned. N is therefore 8, the value nearest
+the plan, and the run records give the counts.
 
 The outstanding tag bits record every fill tag reported with a miss,
 whether or not the miss found a free tracker entry. A fill wakeup clears
@@ -152,8 +157,14 @@ short.
 2.4 Replay
 ----------
 
-R holds the queue head and the next entry, read ahead from the eight queue
-macros. This lets replay stream one group per cycle. A replayed group is
+R holds three entries in replay order, read ahead from the eight queue
+macros. The first two have their operand states looked up early, and the
+third is loaded from the macros while the first is being decided. A read
+is issued whenever fewer than three places are taken, and also when three
+are taken and the first entry is a replay candidate, in expectation of its
+replay. If that replay does not happen, the returning entry is dropped and
+read again. The late replay decision therefore never drives the macro
+address or enable, and replay streams one group per cycle. A replayed group is
 decided from R with priority over G and leaves through the same O
 register. When a
 replayed load misses, the rewrite of its entry is the queue write of cycle
