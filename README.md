@@ -15,8 +15,10 @@ column on the west edge, replay queue rows north and south on the east side.*
 
 ## Targets and results
 
-The block is **not signed off**. It is placed at full size; clock tree,
-routing and the whole `signoff` run are not yet done. The figures below come
+The block is **not signed off**. It is placed at full size with timing met
+at SS. A first clock tree and global route (run E) met setup with no
+overflow, but detailed routing did not converge, so there is no clean
+routed block and no whole `signoff` run yet. The figures below come
 from the runs named beside them (records in `runs/`), on commit history up to
 the one that carries this README.
 
@@ -44,9 +46,13 @@ the full-size RTL, the self-checking testbench and reference model with
 coverage and mutants passing, the constraints for both modes, the flow
 through placement with placed timing inside 5% of the period, the early
 sign-off run on the placed database, the scan shift simulation through all
-eight chains and the four-state reset simulation.
+eight chains and the four-state reset simulation. The back-end stages
+(clock tree, routing, ECO, final layout, GDS and hand-off views) are
+scripted and ran once to a GDS with the detailed route cut short.
 
-Known misses: synthesis gives about 73,500 cells against the planned
+Known misses: detailed routing leaves about 76,000 markers, mostly on M2
+beside 10,662 hold buffers on scan hops (run E gives the planned fixes),
+synthesis gives about 73,500 cells against the planned
 50,000 (the scoreboard lookups for four candidate groups dominate), hold is
 not yet repaired, and the weaknesses of the testbench are listed in the
 verification plan, section 5. Open items stand in `signoff/pending`, each
@@ -71,6 +77,9 @@ The project needs these installed tools:
 | `make test` | The landing checks that CI runs: lock, design, bench and mutants, the flow through placement, the early sign-off run and the floorplan check |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each saves a database under `build/flow/kallavesi_isu/` and reruns only when the content of its inputs changes |
+| `make cts`, `make groute`, `make route`, `make eco`, `make gds`, `make views` | Back-end stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | The flow to GDS, the whole `signoff` run and the project's own checks (hours, outside CI) |
+| `make checks` | Scan shift simulation, four-state reset simulation and target checks |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 
 `build/` holds every result and is not committed.
@@ -84,7 +93,7 @@ The project needs these installed tools:
 | `model/` | Murphi models of the replay rules |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS configuration and the Tcl stages |
-| `scripts/` | CI script, floorplan check and layout picture |
+| `scripts/` | CI script, floorplan check, scan and reset simulations, target checks, layout picture and pin order |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, design review, integration notes, verification plan |
 | `runs/` | Run table and records |
