@@ -51,13 +51,14 @@ eight chains and the four-state reset simulation. The back-end stages
 scripted and ran once to a GDS with the detailed route cut short.
 
 Known misses: detailed routing leaves about 76,000 markers, mostly on M2
-beside 10,662 hold buffers on scan hops (run E gives the planned fixes),
-synthesis gives about 73,500 cells against the planned
-50,000 (the scoreboard lookups for four candidate groups dominate), hold is
-not yet repaired, and the weaknesses of the testbench are listed in the
-verification plan, section 5. Open items stand in `signoff/pending`, each
-with its reason. Clock tree, routing, GDS, the ECO stage and the whole
-sign-off run are the next work.
+beside 10,662 hold buffers on scan hops (run E gives the planned fixes).
+Synthesis gives about 73,500 cells against the planned 50,000, because the
+scoreboard lookups for four candidate groups dominate. Hold is repaired
+only in run E's unfinished layout. The weaknesses of the testbench are
+listed in the verification plan, section 5. No whole `signoff` run has been
+made, so `signoff/pending` does not exist yet and the misses above are the
+known ones. A clean detailed route, the ECO stage on it, the whole sign-off
+run in both modes and the RTL freeze are the next work.
 
 ## Tools
 
