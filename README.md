@@ -25,7 +25,7 @@ the one that carries this README.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +12.1 ps, placed, ideal clocks | run D |
-| Hold, SS and FF | slack >= 0 | -7.4 ps at SS before the clock tree; FF not run | run D |
+| Hold, SS and FF | slack >= 0 | +9.4 ps at FF after global route, on global-route estimates; no routed figure | run E |
 | Starting utilization | 50% | 50.0% at the floorplan | run D, floorplan check |
 | SLVT share | <= 25% of cells | 6.4% | run D |
 | Static IR drop | <= 2% per rail | not measured | - |
