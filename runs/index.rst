@@ -28,3 +28,4 @@ The records are:
 - `run_c.rst <run_c.rst>`_ scan flop sizes opened to repair
 - `run_d.rst <run_d.rst>`_ tracker of eight and replay read-ahead
 - `run_e.rst <run_e.rst>`_ first clock tree and routing
+- `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

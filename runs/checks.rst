@@ -1,0 +1,35 @@
+==========================================
+Own checks seen to fail on a bad input
+==========================================
+
+Each check that the project writes was run once on a deliberately bad input
+and failed, as listed below. The bad inputs were scratch copies under
+``build/`` and are not kept.
+
+.. table:: Bad-input runs
+
+   ========================= ============================================ ====================================================
+   Check                     Bad input                                    Result
+   ========================= ============================================ ====================================================
+   Platform setup            A top that instantiates ``fakeram7_256x256`` ``error: unknown module 'fakeram7_256x256'``, and
+                                                                          ``Design elaboration failed`` through ORFS
+   Floorplan check           Placed database with one bundle buffer       Two failures: not flush with the core edge, and
+                             macro rotated to R0                          pins face the wrong side; exit code 1
+   Scan shift simulation     Netlist with the scan inputs of two flops    ``FAIL scan-shift``: chain 0 pattern after 1408
+                             swapped                                      shifts against 1414 flops
+   Scan shift simulation     Netlist with ``scan_in[5]`` cut              Pattern never came out of ``scan_out[5]``
+   Scan shift simulation     Database before scan (power grid stage)      ``FAIL scan-shift: no scan flop``
+   Reset simulation          RTL with the reset of ``sts_error`` removed  ``sts_error`` unknown after reset
+   Reset simulation          RTL with the reset of a fill valid flop      ``fill_out_valid`` unknown after ``l2_rst_n``
+                             removed
+   Reset simulation          The RTL before the issue flags were reset    ``iss_replay`` and ``iss_defer`` unknown after
+                                                                          ``core_rst_n`` (a real fault, since fixed)
+   Target check, SLVT        Database with every third cell made SLVT     ``FAIL slvt``: 38.2% of cells
+   Target check, utilization Floorplan with the macros deleted            ``FAIL utilization``: 29.5%
+   Target check, shapes      Netlist and GDS naming ``fakeram_256x128``   Both stages fail, naming the cell
+   Target check, inputs      Final netlist and GDS not yet built          Fails naming the missing file
+   ========================= ============================================ ====================================================
+
+The Murphi models were checked the same way on edited copies (block
+specification, section 9). Three such edits were not caught, and the
+design review lists the rows that depend on them.
