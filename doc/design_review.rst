@@ -96,10 +96,11 @@ The findings on ordinary operation are listed below.
      - No reservation. A miss that finds the tracker full is queued
        untagged and replays once an entry is free (interface, sections 4.5
        and 4.6).
-     - ``tracker_full``, directed untagged misses at ``TRACKER_LIMIT`` 1
-       and 2; stall check 5 in every run with loads
-     - partial, in the CI seeds the tracker fills only at limits of 1 to 3,
-       never at eight
+     - ``tracker_full``, ten groups of two missing loads filling all eight
+       entries at the reset limit, from reset and after the limit is
+       written back to eight, then untagged misses at ``TRACKER_LIMIT`` 1
+       and 2; stall checks 4 and 5, replay check 7 and the drain check
+     - passing
    * - O6
      - The queue head's own destination is deferred by its own miss, so
        the head could be neither issued nor deferred.

@@ -210,8 +210,9 @@ listed below with what they drive and the figure that they print.
                       consecutive replay misses, two misses per
                       group with fills in both orders, chained load
                       addresses
-   ``tracker_full``   Untagged misses at ``TRACKER_LIMIT`` 1 and 2,
-                      their fills, limits out of range
+   ``tracker_full``   A full tracker at its reset size of eight
+                      entries, untagged misses at ``TRACKER_LIMIT``
+                      1 and 2, their fills, limits out of range
    ``queue_full``     ``QUEUE_LIMIT`` 8 with a long fill behind a
                       chain of readers, then random misses
    ``offsets``        Shared fills at offsets -1 to +2 from a second
@@ -249,6 +250,17 @@ behind it. The older group replays while the second load still waits, and
 a writer of the register that follows must be deferred, because the
 younger reader still holds it.
 
+The full-tracker sequence of ``tracker_full`` runs once from reset and
+again after the limit has been written back to eight. Ten groups with two
+missing loads each arrive back to back, followed by a reader of the first
+and last destinations. The first four groups take all eight cache lines,
+each with its own tag and a fill delay of 16 to 56 cycles, so the fills
+return out of program order. Every later load shares a fill still in
+flight. Those issued before the tracker is seen full are written untagged,
+and the rest must stall until a fill frees an entry. The run fails when
+the tracker never held eight entries, or no miss was untagged, while
+``TRACKER_LIMIT`` was eight.
+
 The resets inside replays wait until two replays have left the issue port
 in consecutive cycles and then assert ``core_rst_n``, so that the first
 reset edge falls on a replay decision. The run fails when no such pair of
@@ -283,9 +295,10 @@ second edge after ``l2_rst_n`` rises may be passed or dropped, as the
 specification allows, so a synchronizer that releases one edge early is
 not detected. The specification requires replayable entries to replay in consecutive
 cycles (interface specification, section 4.6), but the bench checks this
-only where the resets inside replays need one such pair. The tracker is
-filled only at limits of 1 to 3 by configuration, so a full tracker at its
-reset size of eight entries is never reached.
+only where the resets inside replays need one such pair. The data cache
+model has eight lines, so at most eight fills are in flight, and the
+untagged misses of the full-tracker sequence share their tags with tagged
+misses.
 
 The mutant draw of the sign-off command leaves three survivors. A
 synchronizer that releases ``l2_rst_n`` one edge early is allowed by the
