@@ -19,6 +19,7 @@ database. A dash marks a figure the run did not reach.
    C     Placement               74,866     +34.5     0       -7.4     0        --    17,163
    D     Placement               73,537     +12.1     0       -7.4     --       --    16,941
    E     Detailed route, stopped 74,866     +0.5      0       +9.4     0        75801 --
+   F     Placement               73,196     +66.8     0       -7.3     --       --    16,926
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -28,4 +29,5 @@ The records are:
 - `run_c.rst <run_c.rst>`_ scan flop sizes opened to repair
 - `run_d.rst <run_d.rst>`_ tracker of eight and replay read-ahead
 - `run_e.rst <run_e.rst>`_ first clock tree and routing
+- `run_f.rst <run_f.rst>`_ routing layers set for placement
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

@@ -8,9 +8,9 @@ groups replay in order, one per cycle, once their fill returns. The 512-bit
 L2 fill bus passes through the block in two register stages on its own
 clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
 
-![Placed layout, run D](doc/layout.png)
+![Placed layout, run F](doc/layout.png)
 
-*Placement of run D: SRAM macros grey, flops green, logic blue. Bundle buffer
+*Placement of run F: SRAM macros grey, flops green, logic blue. Bundle buffer
 column on the west edge, replay queue rows north and south on the east side.*
 
 ## Targets and results
@@ -24,15 +24,15 @@ the one that carries this README.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +12.1 ps, placed, ideal clocks | run D |
+| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +66.8 ps, placed, ideal clocks | run F |
 | Hold, SS and FF | slack >= 0 | +9.4 ps at FF after global route, on global-route estimates; no routed figure | run E |
-| Starting utilization | 50% | 50.0% at the floorplan | run D, floorplan check |
-| SLVT share | <= 25% of cells | 6.4% | run D |
+| Starting utilization | 50% | 50.0% at the floorplan | run F, floorplan check |
+| SLVT share | <= 25% of cells | 6.6% | run F |
 | Static IR drop | <= 2% per rail | not measured | - |
 | Fill wakeup to replayed group | <= 6 cycles | 3 cycles | testbench `replay_latency` |
 | Throughput | one group per cycle | 100 groups per 100 cycles | testbench `workload` |
 | Withdrawn shapes in netlist and GDS | none | none in the synthesized netlist; no GDS yet | setup script, synthesis |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,537 after synthesis | run D |
+| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis | run F |
 | Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; coverage passes; 29 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` |
 | Sign-off | SIGNOFF PASS | not run as a whole | - |
 
@@ -52,7 +52,7 @@ scripted and ran once to a GDS with the detailed route cut short.
 
 Known misses: detailed routing leaves about 76,000 markers, mostly on M2
 beside 10,662 hold buffers on scan hops (run E gives the planned fixes).
-Synthesis gives about 73,500 cells against the planned 50,000, because the
+Synthesis gives about 73,200 cells against the planned 50,000, because the
 scoreboard lookups for four candidate groups dominate. Hold is repaired
 only in run E's unfinished layout. The weaknesses of the testbench are
 listed in the verification plan, section 5. No whole `signoff` run has been
