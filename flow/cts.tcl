@@ -124,6 +124,20 @@ foreach net_name [lsort -unique $clock_nets] {
     dict set leaves $net_name $found
 }
 
+# The driving output on a net, or nothing for a port
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The SRAM inputs need about 50 ps of hold at FF and have over 100 ps of
+# setup slack at SS, so each tap is taken this many buffers above the leaf.
+set sram_tap_levels 2
+
 set tap_index 0
 dict for {name pins} $sram_clock_pins {
     set sram [$block findInst $name]
@@ -153,6 +167,13 @@ dict for {name pins} $sram_clock_pins {
         set branch [[$nearest findITerm A] getNet]
         set master [$nearest getMaster]
     }
+    for {set level 0} {$level < $sram_tap_levels} {incr level} {
+        set driver [net_driver $branch]
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set branch [[[$driver getInst] findITerm A] getNet]
+    }
 
     set tap [odb::dbInst_create $block $master "sram_clk_tap_$tap_index"]
     set tap_net [odb::dbNet_create $block "sram_clk_tap_${tap_index}_net"]
@@ -177,6 +198,136 @@ dict for {name pins} $sram_clock_pins {
 }
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+# The chains were stitched by location before the tree existed, so
+# neighbouring flops often hang on different leaves and most hops needed a
+# hold buffer. Each chain keeps its flops and its ports and is ordered
+# again leaf by leaf, so that only the hops between leaves see skew.
+
+proc is_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# The scan input reached from a net directly or through buffers
+proc scan_load {net} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[is_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Buffers whose outputs lost every load are removed, back to the flop
+proc sweep_net {net} {
+    set block [ord::get_db_block]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            set driver $iterm
+        }
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} {
+            $driver disconnect
+            odb::dbNet_destroy $net
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+set chain 0
+while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set net [$scan_in getNet]
+    set flops {}
+    set head ""
+    while {[set si [scan_load $net]] ne ""} {
+        if {$head eq ""} {
+            set head [$si getNet]
+        }
+        lappend flops [$si getInst]
+        set net [[[$si getInst] findITerm QN] getNet]
+    }
+    if {![llength $flops]} {
+        error "cts: chain $chain holds no flops"
+    }
+
+    # The load that carries the last flop to scan_out, a port or a buffer
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    set tail_net [$tail getNet]
+    while {[set driver [net_driver $tail_net]] ne "" && [is_buffer [$driver getInst]]} {
+        set tail [[$driver getInst] findITerm A]
+        set tail_net [$tail getNet]
+    }
+    if {$driver eq "" || [$driver getInst] ne [lindex $flops end]} {
+        error "cts: scan_out\[$chain\] is not driven by the last flop of its chain"
+    }
+
+    # Leaves in the order in which the old chain first reached them
+    set groups [dict create]
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ordered [concat {*}[dict values $groups]]
+
+    set old_nets [list $tail_net]
+    foreach flop $flops {
+        set si [$flop findITerm SI]
+        lappend old_nets [$si getNet]
+        $si disconnect
+    }
+    $tail disconnect
+
+    set previous $head
+    foreach flop $ordered {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain_${chain}_[$flop getId]"]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+    $tail connect $previous
+
+    foreach net [lsort -unique $old_nets] {
+        if {[$block findNet [$net getName]] ne "NULL"} {
+            sweep_net $net
+        }
+    }
+    puts "cts: chain $chain holds [llength $ordered] flops on [dict size $groups] leaves"
+    incr chain
+}
+
+# ============================================================================
 # Timing repair at both corners
 # ============================================================================
 
@@ -195,9 +346,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Hold is repaired to 10 ps beyond the 8 ps uncertainty, for the change from
-# estimated to extracted parasitics.
-set hold_margin 10
+# Hold is repaired to 5 ps beyond the 8 ps uncertainty here and topped up
+# at global route, where the parasitics are closer to the extracted ones.
+# Run E's placement estimates read hold 8 ps worse than its global route.
+set hold_margin 5
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

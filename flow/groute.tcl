@@ -22,8 +22,13 @@ unset_case_analysis [get_ports test_mode]
 
 # Signals on M2 to M7 and clocks on M4 to M7. M1 carries only cell pins and
 # M8 and M9 only the power mesh.
+# Run E's detailed route left most of its markers on M2, around the SRAM
+# pin edges, with 50% of M2 taken at a flat 0.15. M2 and M3 are therefore
+# reserved more heavily than the platform's 0.25 above them.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # ============================================================================
 # Global route
@@ -42,7 +47,7 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $cong
 # Repair on routed parasitics
 # ============================================================================
 
-set hold_margin 10
+set hold_margin 8
 estimate_parasitics -global_routing
 repair_design
 

@@ -6,8 +6,9 @@ CHECK_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECK_FLOW    ?= $(CHECK_ROOT)/build/flow/kallavesi_isu
 CHECK_THREADS ?= 3
 
-# The placed database with scan chains
-SCAN_ODB      ?= $(CHECK_FLOW)/3_2_place.odb
+# The final database once it is built, since the chains are ordered again
+# after the clock tree, and otherwise the placed one
+SCAN_ODB      ?= $(lastword $(wildcard $(CHECK_FLOW)/3_2_place.odb $(CHECK_FLOW)/6_final.odb))
 
 # all, or existing to run only the stages whose inputs are built (CI)
 TARGET_STAGES ?= all

@@ -34,9 +34,9 @@ verdict() {
 # Function checks and the flow side by side
 # ============================================================================
 
-# The bench and mutants take four threads, the flow the rest
+# The bench, coverage and mutants take four threads, the flow the rest
 (
-    signoff run "$CONFIG" --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function \
+    signoff run "$CONFIG" --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function \
         > "$LOGS/function.log" 2>&1
     verdict "$LOGS/function.log"
 ) &
