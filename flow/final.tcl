@@ -32,6 +32,57 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 
 # ============================================================================
+# Supply pins at the feed points
+# ============================================================================
+
+# The grid leaves a pin over the whole of every M9 strap. The pins are cut
+# back to the feed points of the assumed bump map, 16 um bumps on a 50 um
+# grid from (25, 25) um with VDD and VSS alternating, each on the nearest M9
+# strap of its rail, so that the drop across the mesh is counted.
+set tech      [ord::get_db_tech]
+set m9        [$tech findLayer M9]
+set bump_size [ord::microns_to_dbu 16.0]
+set die       [$block getDieArea]
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach term [$net getBTerms] {
+        foreach pin [$term getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+
+set feed_points 0
+for {set column 0} {[set bump_x [ord::microns_to_dbu [expr {25.0 + 50.0 * $column}]]] < [$die xMax]} {incr column} {
+    for {set row 0} {[set bump_y [ord::microns_to_dbu [expr {25.0 + 50.0 * $row}]]] < [$die yMax]} {incr row} {
+        set net [$block findNet [expr {($column + $row) % 2 ? "VSS" : "VDD"}]]
+        set nearest ""
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m9} {
+                    continue
+                }
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $bump_x)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance [$box xMin] [$box xMax]]
+                }
+            }
+        }
+        if {$nearest eq ""} {
+            error "final: [$net getName] has no M9 strap for the bump at column $column, row $row"
+        }
+        set y_low  [expr {max([$die yMin], $bump_y - $bump_size / 2)}]
+        set y_high [expr {min([$die yMax], $bump_y + $bump_size / 2)}]
+        set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+        odb::dbBox_create $pin $m9 [lindex $nearest 1] $y_low [lindex $nearest 2] $y_high
+        $pin setPlacementStatus FIRM
+        incr feed_points
+    }
+}
+puts "final: $feed_points supply feed points on M9"
+
+# ============================================================================
 # Database, DEF and netlist
 # ============================================================================
 
