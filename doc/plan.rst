@@ -283,11 +283,16 @@ other domain's state.
 Every flop except the four synchronizer flops is replaced by the scan flop
 ``SDFHx1`` in a database script, because the flow's own scan replacement
 does not work on ASAP7. The flops form eight chains, and no chain crosses a
-clock domain. Chain 7 holds the 1,058 ``l2_clk`` flops. The state of
-section 1 adds up to about 11,500 ``core_clk`` flops, which are spread
-over chains 0 to 6, about 1,650 each, with lengths within 10% of each
-other. Shifting one load at 100 MHz then takes about 1,650 x 10 ns =
-16.5 us.
+clock domain. Chain 7 holds the 1,058 ``l2_clk`` flops. The 9,786
+``core_clk`` scan flops of the synthesized netlist are spread over chains
+0 to 6, 1,398 each, in seven columns from west to east. Shifting one load
+at 100 MHz then takes 1,398 x 10 ns = 14 us.
+
+The chains are stitched by location after global placement. Once the
+clock tree is built, each chain keeps its flops and its ports and is
+ordered again leaf by leaf, so that consecutive flops share a clock leaf
+and only the hops between leaves see skew. Stitched by location alone, the
+chains needed about one hold buffer for each scan flop.
 
 The clock gates are ASAP7 ICG cells behind a wrapper, with their test
 enable driven from ``scan_en`` so that every gated flop shifts. They gate
@@ -299,9 +304,13 @@ value and repeat a fill beat.
 ---------------
 
 The clock pins of the twelve macros are taken off the clock net before
-clock tree synthesis. Afterwards each is connected to the nearest branch of
-the register tree through its own buffer, before skew and hold repair.
-Hanging them directly on leaf nets would add about 45 ps to those leaves.
+clock tree synthesis. Afterwards each is connected through its own buffer
+to the register tree, two buffers above the leaf nearest its clock pin,
+before skew and hold repair. The macros then clock earlier than the
+registers around them. This is chosen because their inputs need about
+50 ps of hold at FF, while their input paths keep over 100 ps of setup
+slack at SS and their outputs over 400 ps. Hanging them directly on leaf
+nets would add about 45 ps to those leaves.
 
 5. Floorplan
 ============

@@ -30,8 +30,7 @@ VIEW_CORNERS  := slow typical fast
 
 $(eval $(call content_stamp,cts,$(ISU_ROOT)/flow/cts.tcl $(ISU_ROOT)/flow/two_corners.tcl $(ISU_ROOT)/constraints/func.sdc))
 $(eval $(call content_stamp,groute,$(ISU_ROOT)/flow/groute.tcl $(ISU_ROOT)/flow/two_corners.tcl $(ISU_ROOT)/constraints/func.sdc))
-$(eval $(call content_stamp,droute,$(ISU_ROOT)/flow/droute.tcl))
-$(eval $(call content_stamp,eco,$(ISU_ROOT)/flow/eco.tcl $(ISU_ROOT)/flow/two_corners.tcl $(ISU_ROOT)/constraints/func.sdc))
+$(eval $(call content_stamp,droute,$(ISU_ROOT)/flow/droute.tcl $(ISU_ROOT)/flow/eco.tcl $(ISU_ROOT)/flow/two_corners.tcl $(ISU_ROOT)/constraints/func.sdc))
 $(eval $(call content_stamp,final,$(ISU_ROOT)/flow/final.tcl))
 $(eval $(call content_stamp,views,$(ISU_ROOT)/flow/views.tcl $(ISU_ROOT)/constraints/func.sdc))
 
@@ -54,11 +53,9 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_2_place.odb $(STAMP_DIR)/cts.sha
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
 	$(call run_stage,5_1_groute,flow/groute.tcl)
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha
+# The ECO runs in the detailed routing session, so one stage writes both.
+$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_eco.odb &: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha
 	$(call run_stage,5_2_route,flow/droute.tcl)
-
-$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/5_2_route.odb $(STAMP_DIR)/eco.sha
-	$(call run_stage,6_eco,flow/eco.tcl)
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/6_eco.odb $(STAMP_DIR)/final.sha
 	$(call run_stage,6_final,flow/final.tcl)

@@ -1,14 +1,8 @@
 # ----------------------------------------------------------------------------
-# droute.tcl  Detailed routing and its violation count
+# droute.tcl  Detailed routing, its violation count and the ECO
 # ----------------------------------------------------------------------------
 
-foreach lef $::env(LEF_FILES) {
-    read_lef $lef
-}
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
+source flow/two_corners.tcl
 read_db $::env(FLOW_DIR)/5_1_groute.odb
 
 if {![grt::have_routes]} {
@@ -50,3 +44,12 @@ if {![design_is_routed]} {
     error "droute: some nets are not routed"
 }
 report_design_area
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The timing ECO runs in this session, because the router reroutes only the
+# changed nets while it still holds the routed design. A fresh session from
+# 5_2_route.odb routed every net again over the old wires.
+source flow/eco.tcl

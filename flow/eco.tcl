@@ -2,8 +2,7 @@
 # eco.tcl  Timing ECO on the routed block with extracted parasitics
 # ----------------------------------------------------------------------------
 
-source flow/two_corners.tcl
-read_db $::env(FLOW_DIR)/5_2_route.odb
+# Sourced by droute.tcl on the routed design it holds
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,19 +15,13 @@ file mkdir $reports
 # Parasitics per corner
 # ============================================================================
 
-# Sign-off's own parasitics are used when ECO_PARASITICS names the folder
-# that holds them (SS.spef and FF.spef). Otherwise the routed block is
-# extracted here with the kit's rules, which are the same for both corners.
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-    set slow_spef $::env(ECO_PARASITICS)/SS.spef
-    set fast_spef $::env(ECO_PARASITICS)/FF.spef
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    set slow_spef $::env(FLOW_DIR)/5_2_route.spef
-    set fast_spef $slow_spef
-    write_spef $slow_spef
-}
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set slow_spef $::env(FLOW_DIR)/5_2_route.spef
+set fast_spef $slow_spef
+write_spef $slow_spef
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 
@@ -133,7 +126,6 @@ if {$failing} {
         error "eco: some nets are not routed"
     }
 
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(FLOW_DIR)/6_eco.spef
     read_spef -corner slow $::env(FLOW_DIR)/6_eco.spef
