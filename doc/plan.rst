@@ -654,3 +654,13 @@ sequence, two misses in one group with fills in both orders, the miss to fill
 wakeup offsets -1 to +2, stores behind loads, loads behind queued stores, a
 store and a load in one group, the p0 guard, the held-mark correction, the
 rewrite in place and the fill of an untagged miss.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit ``49f9170``, the last change to ``rtl/``. The
+first routed block (run G) and the whole sign-off run on it found no fault
+in the RTL: its netlist passes the bench from random and all-ones starts,
+the proof against the RTL, and equivalence with the synthesized netlist.
+From this point an RTL change must name its reason in its commit message:
+a report, a review finding or a failing test.

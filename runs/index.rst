@@ -20,6 +20,8 @@ database. A dash marks a figure the run did not reach.
    D     Placement               73,537     +12.1     0       -7.4     --       --    16,941
    E     Detailed route, stopped 74,866     +0.5      0       +9.4     0        75801 --
    F     Placement               73,196     +66.8     0       -7.3     --       --    16,926
+   G     Detailed route, GDS,    73,196     -70.4     -6,212  -4.8     0        0     17,857
+         whole sign-off
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -30,4 +32,5 @@ The records are:
 - `run_d.rst <run_d.rst>`_ tracker of eight and replay read-ahead
 - `run_e.rst <run_e.rst>`_ first clock tree and routing
 - `run_f.rst <run_f.rst>`_ routing layers set for placement
+- `run_g.rst <run_g.rst>`_ first clean detailed route and whole sign-off
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

@@ -8,33 +8,37 @@ groups replay in order, one per cycle, once their fill returns. The 512-bit
 L2 fill bus passes through the block in two register stages on its own
 clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
 
-![Placed layout, run F](doc/layout.png)
+![Routed layout, run G](doc/layout.png)
 
-*Placement of run F: SRAM macros grey, flops green, logic blue. Bundle buffer
-column on the west edge, replay queue rows north and south on the east side.*
+*Routed layout of run G, drawn by `scripts/route_picture.py` from its GDS:
+M2 to M7 in colour, the M8 and M9 mesh hatched. Bundle buffer column on the
+west edge, replay queue rows north and south on the east side, fill bus
+running north to south west of them.*
 
 ## Targets and results
 
-The block is **not signed off**. It is placed at full size with timing met
-at SS. A first clock tree and global route (run E) met setup with no
-overflow, but detailed routing did not converge, so there is no clean
-routed block and no whole `signoff` run yet. The figures below come
-from the runs named beside them (records in `runs/`), on commit history up to
-the one that carries this README.
+The block is **not signed off**. Run G is the first routed block: its
+detailed route is clean and the whole `signoff` run was made on it in both
+modes, but its timing ECO did not run, and setup, slew, port skew and the
+static IR drop miss their limits. Every miss stands in `signoff/pending`.
+The figures below come from the runs named beside them (records in
+`runs/`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +66.8 ps, placed, ideal clocks | run F |
-| Hold, SS and FF | slack >= 0 | +9.4 ps at FF after global route, on global-route estimates; no routed figure | run E |
-| Starting utilization | 50% | 50.0% at the floorplan | run F, floorplan check |
-| SLVT share | <= 25% of cells | 6.6% | run F |
-| Static IR drop | <= 2% per rail | not measured | - |
+| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | -70.4 ps routed and extracted, no ECO | run G, `signoff` |
+| Hold, FF | slack >= 0 | -4.8 ps on 7 SRAM inputs, no ECO | run G, `signoff` |
+| Port registers near the mean clock arrival | within 55.6 ps | 67.8 ps at SS (11 of 1,127 registers) | run G, `signoff` |
+| Starting utilization | 50% | 50.0% at the floorplan | run G, `make check-targets` |
+| SLVT share | <= 25% of cells | 7.2% | run G, `make check-targets` |
+| Static IR drop, bump feed points | <= 2% per rail | 6.3% | run G, `signoff` |
 | Fill wakeup to replayed group | <= 6 cycles | 3 cycles | testbench `replay_latency` |
 | Throughput | one group per cycle | 100 groups per 100 cycles | testbench `workload` |
-| Withdrawn shapes in netlist and GDS | none | none in the synthesized netlist; no GDS yet | setup script, synthesis |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis | run F |
-| Testbench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; coverage passes; 29 of 30 and 18 of 20 caught | `signoff run --only lock,design,bench,coverage,mutants` |
-| Sign-off | SIGNOFF PASS | not run as a whole | - |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run G, `make check-targets` |
+| Cells | about 50,000 planned, 100,000 ceiling | 73,184 after synthesis | run G, `signoff` |
+| Testbench, coverage, mutants, gate simulation | pass | pass | run G, `signoff` |
+| DRC, LVS, equivalence | pass | pass (DRC on 71 of 352 windows, as the command samples) | run G, `signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in `signoff/pending` | run G |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates.
@@ -42,23 +46,29 @@ views, derated by 10%, and are estimates.
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the replay rules,
-the full-size RTL, the self-checking testbench and reference model with
-coverage and mutants passing, the constraints for both modes, the flow
-through placement with placed timing inside 5% of the period, the early
-sign-off run on the placed database, the scan shift simulation through all
-eight chains and the four-state reset simulation. The back-end stages
-(clock tree, routing, ECO, final layout, GDS and hand-off views) are
-scripted and ran once to a GDS with the detailed route cut short.
+the full-size RTL, frozen at commit `49f9170` (block specification, section
+10), the self-checking testbench and reference model with coverage and
+mutants passing, the constraints for both modes, the flow from synthesis to
+a clean detailed route and a GDS, the scan chains ordered by clock leaf,
+the scan shift simulation through all eight chains of the routed netlist,
+the four-state reset simulation and the target checks.
 
-Known misses: detailed routing leaves about 76,000 markers, mostly on M2
-beside 10,662 hold buffers on scan hops (run E gives the planned fixes).
-Synthesis gives about 73,200 cells against the planned 50,000, because the
-scoreboard lookups for four candidate groups dominate. Hold is repaired
-only in run E's unfinished layout. The weaknesses of the testbench are
-listed in the verification plan, section 5. No whole `signoff` run has been
-made, so `signoff/pending` does not exist yet and the misses above are the
-known ones. A clean detailed route, the ECO stage on it, the whole sign-off
-run in both modes and the RTL freeze are the next work.
+Open, with the cause in the run records:
+
+- Setup, slew and capacitance on the routed block. Run G's ECO, run as a
+  stage of its own, rerouted every net over the old wires and was stopped;
+  the ECO now runs in the detailed routing session (run H).
+- Static IR drop. The supply pins now stand only at the bump feed points, and
+  the grid of run G drops 6.3%. Run H's grid, with denser M6 to M9 straps
+  and wider M5 straps over the SRAMs, read 1.4% in an own analysis of the
+  placed block.
+- Port skew: the `u_feedback_in` registers sit late on the clock tree.
+- Port buffers: `core_rst_n`, `l2_rst_n`, `fill_in_valid` and
+  `fill_out_valid` reach logic without a buffer.
+- Synthesis gives about 73,200 cells against the planned 50,000, because
+  the scoreboard lookups for four candidate groups dominate.
+- The weaknesses of the testbench are listed in the verification plan,
+  section 5.
 
 ## Tools
 
@@ -75,10 +85,10 @@ The project needs these installed tools:
 
 | Command | Does |
 |---|---|
-| `make test` | The landing checks that CI runs: lock, design, bench and mutants, the flow through placement, the early sign-off run and the floorplan check |
+| `make test` | The landing checks that CI runs: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run, the floorplan check, the target checks, the scan shift and the reset simulation |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each saves a database under `build/flow/kallavesi_isu/` and reruns only when the content of its inputs changes |
-| `make cts`, `make groute`, `make route`, `make eco`, `make gds`, `make views` | Back-end stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make cts`, `make groute`, `make route`, `make gds`, `make views` | Back-end stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC); `make route` runs the detailed route and the timing ECO in one session |
 | `make signoff` | The flow to GDS, the whole `signoff` run and the project's own checks (hours, outside CI) |
 | `make checks` | Scan shift simulation, four-state reset simulation and target checks |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
