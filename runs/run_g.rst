@@ -98,7 +98,8 @@ extraction to the picosecond.
    ir          FAIL      6.29% on VDD and 6.34% on VSS, at the bundle buffer
                          macros, with the pins at the bump feed points
    routing     ERROR     one tile of the rule check was killed (exit -9) for
-                         want of memory beside run H's router
+                         want of memory beside run H's router; run alone
+                         afterwards (``--only routing``), it passed
    record      ERROR     ``runs/signoff.csv`` not written yet
    drc, lvs, gatesim, equiv, rtl, crossings, grid, placement, macros,
    power, bench, coverage, mutants, sdc, constrained, exceptions,
@@ -134,8 +135,7 @@ macro in either netlist or the GDS, and the clock figures for integration
 (``core_clk`` insertion 290.7 to 437.6 ps at SS, ``l2_clk`` 237.7 to
 312.2 ps, SRAM clock pins included).
 
-Not run on this block: the ECO, the hand-off views, and the routing rule
-check to its end. No congestion picture was made. Global route had no
+Not run on this block: the ECO and the hand-off views. No congestion picture was made. Global route had no
 overflow, so it wrote no congestion report, and OpenROAD's congestion
 heatmap could not be dumped in batch (GUI-0072).
 
