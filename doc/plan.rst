@@ -419,12 +419,20 @@ buffer macros, which obstruct M1 to M4.
 The grid is built as follows:
 
 - M1 and M2 rails along the standard-cell rows
-- M5 straps over every macro at a pitch of 2.16 um, stitching the macros'
-  M4 supply rails
-- sparse M6 and M7 straps over the standard-cell area
-- an M8 and M9 mesh that carries the current across the block, with
-  full-width straps over both queue rows
-- VDD and VSS pins on M9 at the feed points
+- M5 straps of 0.12 um at a pitch of 5.4 um over the standard cells, and of
+  0.216 um at 2.16 um over every macro, stitching the macros' M4 supply
+  rails
+- M6 straps of 0.288 um and M7 straps of 0.544 um, both at a pitch of
+  5.4 um over the whole core
+- an M8 and M9 mesh of 2.0 um straps at a pitch of 5.4 um, which carries
+  the current across the block
+- VDD and VSS pins on M9 at the feed points only
+
+The M6 and M7 pitch is set by the bundle buffer register files. The
+workload run gives each of them 7.0 mW (5.0 mW from its Liberty view and
+the 2.0 mW that the limits add) over 8.4 x 28 um. With straps at 10.8 um,
+as in run G, their current ran up to 10 um along the M5 straps to the
+nearest M6 strap, and the drop reached 6.3%.
 
 The current is set by the macros and the logic. The macros take
 8 x 4 mW + 4 x 2 mW = 40 mW. The logic is taken as 30 mW until the
@@ -433,11 +441,11 @@ workload run gives its power. The block then draws about 70 mW, or
 queue rows draw about 42 mW (32 mW of macros and about 10 mW of queue
 logic) over 93 x 136 um, which is 3.3 W/mm2 and sets the strap widths.
 
-The feed points assume a bump map with bumps on a 50 um grid, VDD and VSS
-alternating in a checkerboard. Over 190 x 136 um this gives about
-3.8 x 2.7 = 10 bumps, five per rail, and each feeds about 20 mA. Each
-bump feeds the M9 straps at several points within its footprint, to avoid
-a single via stack carrying its whole current.
+The feed points assume a bump map with 16 um bumps on a 50 um grid from
+(25, 25) um, VDD and VSS alternating in a checkerboard. Over the
+213 x 153 um die this gives 4 x 3 = 12 bumps, six per rail, and each feeds
+about 27 mA. Each bump feeds the M9 strap of its rail nearest to its
+centre over the 16 um of the bump, which crosses three M8 straps.
 
 The limit is a static drop of 2% per rail, 14 mV at 0.7 V. It is shared out
 as 0.8% (5.6 mV) for the M8 and M9 mesh from the feed points to the M7

@@ -234,6 +234,17 @@ proc scan_load {net} {
     return ""
 }
 
+# Input pins and ports that a net drives
+proc sink_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Buffers whose outputs lost every load are removed, back to the flop
 proc sweep_net {net} {
     set block [ord::get_db_block]
@@ -281,12 +292,20 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
         error "cts: chain $chain holds no flops"
     }
 
-    # The load that carries the last flop to scan_out, a port or a buffer
+    # The load that carries the last flop to scan_out, a port or a buffer.
+    # Placement repair can hang functional loads of the last flop behind the
+    # port's buffers, so the walk back stops at the first net with another
+    # load, and the buffers before it stay with the old last flop.
     set tail [$block findBTerm "scan_out\[$chain\]"]
     set tail_net [$tail getNet]
-    while {[set driver [net_driver $tail_net]] ne "" && [is_buffer [$driver getInst]]} {
+    while {[set driver [net_driver $tail_net]] ne "" && [is_buffer [$driver getInst]]
+            && [sink_count $tail_net] == 1} {
         set tail [[$driver getInst] findITerm A]
         set tail_net [$tail getNet]
+    }
+    set source $tail_net
+    while {[set driver [net_driver $source]] ne "" && [is_buffer [$driver getInst]]} {
+        set source [[[$driver getInst] findITerm A] getNet]
     }
     if {$driver eq "" || [$driver getInst] ne [lindex $flops end]} {
         error "cts: scan_out\[$chain\] is not driven by the last flop of its chain"
@@ -299,10 +318,11 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     }
     set ordered [concat {*}[dict values $groups]]
 
-    set old_nets [list $tail_net]
+    # Kept by name, since a sweep can destroy a net that is listed later
+    set old_nets [list [$tail_net getName]]
     foreach flop $flops {
         set si [$flop findITerm SI]
-        lappend old_nets [$si getNet]
+        lappend old_nets [[$si getNet] getName]
         $si disconnect
     }
     $tail disconnect
@@ -318,8 +338,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     }
     $tail connect $previous
 
-    foreach net [lsort -unique $old_nets] {
-        if {[$block findNet [$net getName]] ne "NULL"} {
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
             sweep_net $net
         }
     }

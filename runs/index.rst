@@ -22,6 +22,8 @@ database. A dash marks a figure the run did not reach.
    F     Placement               73,196     +66.8     0       -7.3     --       --    16,926
    G     Detailed route, GDS,    73,196     -70.4     -6,212  -4.8     0        0     17,857
          whole sign-off
+   H     Detailed route, ECO     73,196     -82.3     -3,307  -8.3     0        0     17,950
+         stopped
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -33,4 +35,6 @@ The records are:
 - `run_e.rst <run_e.rst>`_ first clock tree and routing
 - `run_f.rst <run_f.rst>`_ routing layers set for placement
 - `run_g.rst <run_g.rst>`_ first clean detailed route and whole sign-off
+- `run_h.rst <run_h.rst>`_ power grid for the bump feed points, ECO in the
+  routing session, and the scan reordering fault
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

@@ -56,12 +56,19 @@ the four-state reset simulation and the target checks.
 Open, with the cause in the run records:
 
 - Setup, slew and capacitance on the routed block. Run G's ECO, run as a
-  stage of its own, rerouted every net over the old wires and was stopped;
-  the ECO now runs in the detailed routing session (run H).
+  stage of its own, rerouted every net over the old wires and was stopped.
+  The ECO now runs in the detailed routing session. In run H it repaired
+  the design and kept the other wires, but its first routing pass still
+  covered the whole die and the session ended before it converged.
 - Static IR drop. The supply pins now stand only at the bump feed points, and
-  the grid of run G drops 6.3%. Run H's grid, with denser M6 to M9 straps
-  and wider M5 straps over the SRAMs, read 1.4% in an own analysis of the
-  placed block.
+  the grid of run G drops 6.3%. The grid of run H, with denser M6 to M9
+  straps and wider M5 straps over the SRAMs, read 1.4% in an own analysis
+  of the placed block; `signoff` has not measured it, because run H's
+  netlist failed equivalence.
+- Run H's netlist lost one functional bit in the scan chain reordering,
+  which moved a shared port buffer with the last flop of chain 0. The
+  reordering is fixed and its result passes equivalence on run H's
+  placement, but no block has been routed with the fix.
 - Port skew: the `u_feedback_in` registers sit late on the clock tree.
 - Port buffers: `core_rst_n`, `l2_rst_n`, `fill_in_valid` and
   `fill_out_valid` reach logic without a buffer.
