@@ -100,7 +100,7 @@ extraction to the picosecond.
    routing     ERROR     one tile of the rule check was killed (exit -9) for
                          want of memory beside run H's router; run alone
                          afterwards (``--only routing``), it passed
-   record      ERROR     ``runs/signoff.csv`` not written yet
+   record      ERROR     ``runs/signoff.csv`` not written yet (see below)
    drc, lvs, gatesim, equiv, rtl, crossings, grid, placement, macros,
    power, bench, coverage, mutants, sdc, constrained, exceptions,
    corners, parasitics, goals, size, structure, design, lock             PASS
@@ -134,6 +134,12 @@ utilization at the floorplan (50.0%), the SLVT share (7.2%), no withdrawn
 macro in either netlist or the GDS, and the clock figures for integration
 (``core_clk`` insertion 290.7 to 437.6 ps at SS, ``l2_clk`` 237.7 to
 312.2 ps, SRAM clock pins included).
+
+A second whole run with ``--record`` wrote ``runs/signoff.csv``. It
+passed 24 checks, routing among them, and left ir, slack, clocks and
+electrical open under their pending rows. Its one other failure was the
+pending row of the record check itself, which it no longer needed and which
+was then removed.
 
 Not run on this block: the ECO and the hand-off views. No congestion picture was made. Global route had no
 overflow, so it wrote no congestion report, and OpenROAD's congestion

@@ -38,7 +38,7 @@ The figures below come from the runs named beside them (records in
 | Cells | about 50,000 planned, 100,000 ceiling | 73,184 after synthesis | run G, `signoff` |
 | Testbench, coverage, mutants, gate simulation | pass | pass | run G, `signoff` |
 | DRC, LVS, equivalence | pass | pass (DRC on 71 of 352 windows, as the command samples) | run G, `signoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses listed in `signoff/pending` | run G |
+| Sign-off | SIGNOFF PASS | not signed off: ir, slack, clocks and electrical fail and are open in `signoff/pending` | run G, `signoff --record` |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates.
