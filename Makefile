@@ -38,11 +38,16 @@ include scripts/checks.mk
 # Sign-off
 # ============================================================================
 
-# Whole run on the routed block, then the project's own checks
+# Whole run on the routed block, then the project's own checks. The own
+# checks run even when the command fails, and the target then fails with
+# the command's status. RECORD=1 writes the run's figures to
+# runs/signoff.csv.
 signoff: gds
 	mkdir -p build/logs
-	signoff run $(CONFIG) -j $(THREADS) | tee build/logs/signoff.log
-	$(MAKE) checks
+	set -o pipefail; status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(if $(RECORD),--record) | tee build/logs/signoff.log || status=$$?; \
+	$(MAKE) checks || status=$$?; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

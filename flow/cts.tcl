@@ -48,11 +48,19 @@ puts "cts: [dict size $sram_clock_pins] SRAMs taken off the clock nets"
 # Clock trees
 # ============================================================================
 
+# Upper tree nets ran to 300 um with no buffer: on run H's placement one of
+# them carried 62 fF at global route and its leaf buffer took 248 ps at SS,
+# where the others take 30 to 60. A buffer every 60 um at most keeps each
+# wire's RC delay small; on that placement it brought the latest port
+# register from +75.3 to +71.5 ps of the mean before the taps below, and
+# to +33.7 ps after them (+41.8 ps at 40 um; with no distance and the
+# taps at the registers' centre, +51.3 ps).
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis \
     -root_buf $tree_buffer \
     -buf_list $tree_buffer \
     -sink_clustering_enable \
+    -distance_between_buffers 60 \
     -repair_clock_nets
 
 # ============================================================================
@@ -351,6 +359,153 @@ while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 # ============================================================================
 # Timing repair at both corners
 # ============================================================================
+
+# ============================================================================
+# Port registers clocked late
+# ============================================================================
+
+# The block's port budgets count from the mean clock arrival at the port
+# registers, and each of those registers must lie within 5% of the period
+# of that mean. Run G's tree clocked eleven u_feedback_in registers up to
+# 67.8 ps after it at SS, against 55.6 ps; on run H's placement the tree
+# put 83 port registers 39 to 75 ps after it, all under two late branches
+# whose upper buffers carry long wires. Lifting those leaves one level
+# (their input moved up to the parent buffer's input) brought the latest
+# only from +75.3 to +53.3 ps, since the upper net slowed with the added
+# leaves. A port register that arrives more than half the limit after the
+# mean is therefore moved to a tap buffer of its own, as below. Scan, test
+# and reset ports are left out, since they reach every register or only
+# the reset synchronizers.
+set_propagated_clock [all_clocks]
+
+proc port_registers {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|test_mode|.*rst_n)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp {^scan_} [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set cells [concat \
+        [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to $outputs -startpoints_only -only_cells]]
+    set registers [dict create]
+    foreach cell $cells {
+        if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            set inst [sta::sta_to_db_inst $cell]
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "CLK"} {
+                    dict set registers [$inst getName] [list $inst $pin]
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+# Clock arrivals at the port registers of one clock, at the slow corner,
+# with their mean; prints the spread and returns {mean {inst arrival ...}}.
+proc port_arrivals {clock registers} {
+    set arrivals [dict create]
+    foreach register $registers {
+        lassign $register inst pin
+        set pin_clocks {}
+        foreach pin_clock [get_property $pin clocks] {
+            lappend pin_clocks [get_full_name $pin_clock]
+        }
+        if {[get_full_name $clock] in $pin_clocks} {
+            dict set arrivals $inst [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        return [list 0 {}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set early 0
+    set late  0
+    foreach arrival [dict values $arrivals] {
+        set early [expr {min($early, $arrival - $mean)}]
+        set late  [expr {max($late, $arrival - $mean)}]
+    }
+    puts [format "cts: %s has %d port registers, mean arrival %.1f ps, from %.1f to %+.1f ps of it, limit %.1f ps" \
+        [get_full_name $clock] [dict size $arrivals] $mean $early $late [expr {0.05 * [get_property $clock period]}]]
+    return [list $mean $arrivals]
+}
+
+estimate_parasitics -placement
+set registers [port_registers]
+set taps [dict create]
+foreach clock [all_clocks] {
+    set limit [expr {0.05 * [get_property $clock period]}]
+    lassign [port_arrivals $clock $registers] mean arrivals
+    dict for {inst arrival} $arrivals {
+        if {$arrival - $mean <= 0.5 * $limit} {
+            continue
+        }
+        set leaf [net_driver [[$inst findITerm CLK] getNet]]
+        if {$leaf eq "" || ![is_buffer [$leaf getInst]]} {
+            puts "cts: [$inst getName] is clocked late and has no leaf buffer"
+            continue
+        }
+        set parent [net_driver [[[$leaf getInst] findITerm A] getNet]]
+        if {$parent eq "" || ![is_buffer [$parent getInst]]} {
+            puts "cts: [$inst getName] is clocked late and has no buffer above its leaf"
+            continue
+        }
+        dict lappend taps [$leaf getInst] $inst
+        puts [format "cts: %s %.1f ps after the mean" [$inst getName] [expr {$arrival - $mean}]]
+    }
+}
+
+# The late registers of each leaf get a tap buffer of the tree's size, fed
+# from the net above the leaf's parent, so that they skip two buffer levels
+# on a light net. One tap for all the late
+# registers under a parent (60 on one of them) still left the latest at
+# +48.8 ps on run H's placement.
+set tap_index 0
+dict for {leaf late} $taps {
+    set parent    [[net_driver [[$leaf findITerm A] getNet]] getInst]
+    set upper_net [[$parent findITerm A] getNet]
+    set tap     [odb::dbInst_create $block [$db findMaster $tree_buffer] "port_clk_tap_$tap_index"]
+    set tap_net [odb::dbNet_create $block "port_clk_tap_${tap_index}_net"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $upper_net
+    [$tap findITerm Y] connect $tap_net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $late {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $tap_net
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    # Halfway between the upper net's driver and the registers, so that
+    # neither of the tap's two wires is as long as the one it replaces
+    set centre_x [expr {$sum_x / [llength $late]}]
+    set centre_y [expr {$sum_y / [llength $late]}]
+    set upper_driver [net_driver $upper_net]
+    if {$upper_driver ne ""} {
+        lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+        set centre_x [expr {($driver_x + $centre_x) / 2}]
+        set centre_y [expr {($driver_y + $centre_y) / 2}]
+    }
+    $tap setLocation $centre_x $centre_y
+    $tap setPlacementStatus PLACED
+    puts "cts: [$tap getName] on [$upper_net getName] clocks [llength $late] port registers"
+    incr tap_index
+}
+puts "cts: $tap_index port register clock taps"
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+    port_arrivals $clock $registers
+}
 
 # The SDC is read again once the tree exists, so that every port budget
 # counts from the mean arrival at the registers by a reference pin.

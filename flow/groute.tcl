@@ -8,6 +8,22 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Signal wires longer than a few microns came out 5 to 11% above their
+# global route estimates once routed and extracted (run H: 9,207 nets of
+# over 5 fF, 10.7% more capacitance in sum, resistance within 3%), so the
+# platform's capacitance per micron on M2 to M7 is raised by 10% for the
+# estimates of this stage. Nets under 2 fF came out 21% below their
+# estimates; their delay is mostly pin capacitance.
+set signal_cap_scale 1.10
+set source [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $source] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $signal_cap_scale}]
+        puts [format "groute: %s capacitance %.4g fF/um" $layer [expr {$cap * $signal_cap_scale}]]
+    }
+}
+close $source
+
 set block   [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports

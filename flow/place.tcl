@@ -32,6 +32,16 @@ set_routing_layers -signal M2-M7
 global_placement -timing_driven -routability_driven -density 0.60
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching port gets a buffer of its own, so that the block's pins
+# see one known cell and the logic behind them sees a known driver. Clock
+# ports are left to the tree builder. Run G had none on core_rst_n,
+# l2_rst_n, fill_in_valid and fill_out_valid, where no repair had added one.
+buffer_ports -inputs -outputs
+
+# ============================================================================
 # Electrical repair and timing
 # ============================================================================
 
