@@ -38,7 +38,7 @@ $(eval $(call content_stamp,views,$(ISU_ROOT)/flow/views.tcl $(ISU_ROOT)/constra
 # Stages
 # ============================================================================
 
-.PHONY: cts groute route eco final gds views
+.PHONY: cts groute route eco final gds views congestion
 
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_groute.odb
@@ -52,6 +52,14 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_2_place.odb $(STAMP_DIR)/cts.sha
 
 $(FLOW_DIR)/5_1_groute.odb: $(FLOW_DIR)/4_cts.odb $(STAMP_DIR)/groute.sha
 	$(call run_stage,5_1_groute,flow/groute.tcl)
+
+# Global route congestion picture, for the run records
+congestion: $(FLOW_DIR)/reports/5_1_congestion.png
+
+$(FLOW_DIR)/reports/5_1_congestion.png: $(FLOW_DIR)/5_1_groute.odb
+	mkdir -p $(dir $@)
+	set -o pipefail; LEF_FILES="$(strip $(LEF_FILES))" \
+	    scripts/congestion_picture.sh $< $@ 1000 | tee $(FLOW_DIR)/reports/5_1_congestion_bins.txt
 
 # The ECO runs in the detailed routing session, so one stage writes both.
 $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_eco.odb &: $(FLOW_DIR)/5_1_groute.odb $(STAMP_DIR)/droute.sha

@@ -43,6 +43,28 @@ extra iterations to clear its overflow and ended with none.
    Total          3719550       1565017           42.08%             0 /  0 /  0
    groute: setup wns 0.3 ps tns 0.0 ps at slow, hold wns -4.9 ps at fast
 
+The picture below is OpenROAD's routing congestion heat map of
+``5_1_groute.odb``, drawn by ``make congestion`` after the run. It gives
+each gcell's global route usage in percent of its capacity, and the
+hatched boxes are the SRAMs.
+
+.. table:: Gcells by congestion, run G
+
+   ============== ======= =======
+   Usage          Gcells  Share
+   ============== ======= =======
+   Under 50%      8,901   8.8%
+   50 to 70%      22,496  22.4%
+   70 to 85%      24,782  24.6%
+   85 to 100%     43,068  42.8%
+   100% and over  1,359   1.4%
+   ============== ======= =======
+
+.. image:: images/run_g_congestion.png
+
+The map counts 1,359 gcells at or over capacity, although global route
+reported no overflow. This difference was not traced.
+
 Detailed route converged in nine passes and 70 minutes on eight threads,
 with a peak of 31.9 GB.
 

@@ -61,6 +61,13 @@ over the whole M9 straps.
 The denser straps took 6% of M6 and 12% of M7, and global route needed
 longer routes, which left setup 21 ps short at SS before detailed route.
 
+The congestion map of ``5_1_groute.odb`` (``make congestion``, drawn after
+the run) has 45.3% of gcells at 85 to 100% of capacity and 2.5% at or over
+it, against 42.8% and 1.4% in run G. The crowding lies in the logic between
+the register files on the left and the SRAM columns.
+
+.. image:: images/run_h_congestion.png
+
 4. Detailed route and ECO
 =========================
 
