@@ -312,6 +312,19 @@ registers around them. This is chosen because their inputs need about
 slack at SS and their outputs over 400 ps. Hanging them directly on leaf
 nets would add about 45 ps to those leaves.
 
+4.5 Port register clocks
+------------------------
+
+The port budgets of section 6 count from the mean clock arrival at the
+port registers, and each port register must be clocked within 5% of the
+period of that mean, which is 55.6 ps for ``core_clk``. The tree builder
+places a buffer at least every 60 um, because longer unbuffered tree wires
+added up to 200 ps of RC delay. A port register that the tree still clocks
+more than 27.8 ps after the mean is moved to a tap buffer of its own. The
+tap is fed from the net two buffers above the register's leaf and placed
+halfway between that net's driver and the registers. These are mostly the
+``u_feedback_in`` registers by the east pins, at the far end of the tree.
+
 5. Floorplan
 ============
 
