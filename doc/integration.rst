@@ -156,22 +156,33 @@ taken from the record of the routed run in runs/.
 7. Hand-off views
 =================
 
-``make handoff`` builds the views below from the routed database.
+``make views`` writes the views below from the routed database into
+``build/flow/kallavesi_isu/views``.
 
 .. table:: Hand-off views
 
-   ========== ================================================================
-   View       Content
-   ========== ================================================================
-   GDS        Layout of the routed block
-   LEF        Abstract with outline, pins, routing obstructions on M1 to M7
-              and supply pins on M9
-   Liberty    Timing model of the block at the slow, fast and typical
-              corners
-   Netlist    Verilog of the routed block, with scan chains and clock gates
-   SPEF       Parasitics extracted from the routed block
-   SDC        Constraints of the functional and shift modes
-   ========== ================================================================
+   ========== ============================== =======================================
+   View       File                           Content
+   ========== ============================== =======================================
+   GDS        ``kallavesi_isu.gds``          Layout of the routed block
+   LEF        ``kallavesi_isu.lef``          Abstract with outline, pins, whole
+                                             obstructions on M1 to M9 around the
+                                             pins, and supply pins on M9
+   Liberty    ``kallavesi_isu_slow.lib``,    Timing model at each corner, each
+              ``_typical.lib``,              written in an OpenROAD session of its
+              ``_fast.lib``                  own
+   Netlist    ``kallavesi_isu.v``            Verilog of the routed block, with scan
+                                             chains and clock gates
+   SPEF       ``kallavesi_isu.spef``         Parasitics extracted from the routed
+                                             block
+   SDC        ``kallavesi_isu_func.sdc``,    Constraints of the functional and shift
+              ``_shift.sdc``                 modes, with the port delays resolved
+                                             against the routed clock tree
+   ========== ============================== =======================================
+
+The Liberty models are written from the functional constraints without
+their driving cells, because OpenROAD's model writer adds the clock port's
+driver to every arc.
 
 Every timing and power figure of the block that passes through a macro
 is an estimate, because the macros have only a typical Liberty view.

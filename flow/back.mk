@@ -23,6 +23,7 @@ export ROUTE_THREADS ?= 8
 
 VIEW_DIR      := $(FLOW_DIR)/views
 VIEW_CORNERS  := slow typical fast
+VIEW_MODES    := func shift
 
 # ============================================================================
 # Content stamps
@@ -32,7 +33,7 @@ $(eval $(call content_stamp,cts,$(ISU_ROOT)/flow/cts.tcl $(ISU_ROOT)/flow/two_co
 $(eval $(call content_stamp,groute,$(ISU_ROOT)/flow/groute.tcl $(ISU_ROOT)/flow/two_corners.tcl $(ISU_ROOT)/constraints/func.sdc))
 $(eval $(call content_stamp,droute,$(ISU_ROOT)/flow/droute.tcl $(ISU_ROOT)/flow/eco.tcl $(ISU_ROOT)/flow/two_corners.tcl $(ISU_ROOT)/constraints/func.sdc))
 $(eval $(call content_stamp,final,$(ISU_ROOT)/flow/final.tcl))
-$(eval $(call content_stamp,views,$(ISU_ROOT)/flow/views.tcl $(ISU_ROOT)/constraints/func.sdc))
+$(eval $(call content_stamp,views,$(ISU_ROOT)/flow/views.tcl $(ISU_ROOT)/flow/view_sdc.tcl $(ISU_ROOT)/constraints/func.sdc $(ISU_ROOT)/constraints/shift.sdc))
 
 # ============================================================================
 # Stages
@@ -74,11 +75,24 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v &: $(FLOW_
 
 # Each corner's Liberty model is written in a session of its own, because
 # with several corners loaded the fast model takes the slow clock-to-output.
-views: $(VIEW_DIR)/kallavesi_isu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kallavesi_isu_$(corner).lib)
+views: $(VIEW_DIR)/kallavesi_isu.gds $(VIEW_DIR)/kallavesi_isu.lef \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kallavesi_isu_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/kallavesi_isu_$(mode).sdc)
 
-$(VIEW_DIR)/kallavesi_isu.lef $(VIEW_DIR)/kallavesi_isu.v $(VIEW_DIR)/kallavesi_isu.sdc $(VIEW_DIR)/kallavesi_isu.spef &: \
+$(VIEW_DIR)/kallavesi_isu.gds: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_DIR)/kallavesi_isu.lef $(VIEW_DIR)/kallavesi_isu.v $(VIEW_DIR)/kallavesi_isu.spef &: \
         $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sha
 	$(call run_stage,7_views,flow/views.tcl)
+
+define mode_view
+$(VIEW_DIR)/kallavesi_isu_$(1).sdc: export VIEW_MODE = $(1)
+$(VIEW_DIR)/kallavesi_isu_$(1).sdc: $(VIEW_DIR)/kallavesi_isu.spef $(STAMP_DIR)/views.sha
+	$$(call run_stage,7_views_$(1),flow/view_sdc.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_view,$(mode))))
 
 define corner_view
 $(VIEW_DIR)/kallavesi_isu_$(1).lib: export VIEW_CORNER = $(1)

@@ -2,7 +2,7 @@
 # views.tcl  Hand-off views of the routed block
 # ----------------------------------------------------------------------------
 
-# Without VIEW_CORNER the session writes the LEF abstract, netlist, SDC and
+# Without VIEW_CORNER the session writes the LEF abstract, netlist and
 # SPEF. With VIEW_CORNER set to slow, typical or fast it writes that
 # corner's Liberty model alone, since a session with several corners gives
 # the fast model the slow clock-to-output.
@@ -47,8 +47,6 @@ read_spef $spef
 # ============================================================================
 
 if {$corner eq ""} {
-    read_sdc constraints/func.sdc
-    write_sdc -no_timestamp $view_dir/$design.sdc
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
     set physical_only {}

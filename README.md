@@ -95,7 +95,8 @@ The project needs these installed tools:
 | `make test` | The landing checks that CI runs: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off run, the floorplan check, the target checks, the scan shift and the reset simulation |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each saves a database under `build/flow/kallavesi_isu/` and reruns only when the content of its inputs changes |
-| `make cts`, `make groute`, `make route`, `make gds`, `make views` | Back-end stages and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC); `make route` runs the detailed route and the timing ECO in one session |
+| `make cts`, `make groute`, `make route`, `make gds`, `make views` | Back-end stages and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode); `make route` runs the detailed route and the timing ECO in one session |
+| `make congestion` | Global route congestion picture |
 | `make signoff` | The flow to GDS, the whole `signoff` run and the project's own checks (hours, outside CI) |
 | `make checks` | Scan shift simulation, four-state reset simulation and target checks |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
