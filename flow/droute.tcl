@@ -13,6 +13,54 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
 # ============================================================================
+# Repair on the final global routes
+# ============================================================================
+
+# Nets rerouted after hold repair at global route can detour around crowded
+# gcells. On run I's global route a few gates then drove 55 to 80 fF with
+# slews over 600 ps, and setup fell from -12.8 to -155.4 ps at SS after
+# the last incremental route. Slew and setup are repaired once more on the
+# final routes, with the capacitance of global route.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set signal_cap_scale 1.10
+set source [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $source] "\n"] {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $signal_cap_scale}]
+    }
+}
+close $source
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+estimate_parasitics -global_routing
+puts [format "droute: before repair setup wns %.1f ps, hold wns %.1f ps, %d slew violations" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::max_slew_violation_count]]
+repair_design
+repair_timing -setup -setup_margin 0 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts [format "droute: after repair setup wns %.1f ps, hold wns %.1f ps, %d slew violations" \
+    [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::max_slew_violation_count]]
+
+# ============================================================================
 # Detailed route
 # ============================================================================
 
