@@ -22,6 +22,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set slow_spef $::env(FLOW_DIR)/5_2_route.spef
 set fast_spef $slow_spef
 write_spef $slow_spef
+
+# Nets that repair changes are estimated from placement. In run I the
+# detailed routing session had estimated from global routes before routing,
+# and repair_design then stopped on a routed net whose global route no
+# longer reached its pins (RSZ-0074).
+estimate_parasitics -placement
 read_spef -corner slow $slow_spef
 read_spef -corner fast $fast_spef
 

@@ -5,7 +5,11 @@
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-read_db $::env(FLOW_DIR)/6_eco.odb
+# FINAL_SOURCE names another database of the flow folder, such as
+# 5_2_route.odb when the ECO has not run. It is set by hand, outside make.
+set source_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_eco.odb"}]
+read_db $::env(FLOW_DIR)/$source_db
+puts "final: from $source_db"
 
 set block [ord::get_db_block]
 set design [$block getName]
