@@ -20,9 +20,10 @@ reason given. A row stays open while its run has not been made.
 Status is as of the commit that carries this file. At that commit the
 twelve testbench runs and 240 seeded runs pass, both models pass within
 the limits stated in the block specification, section 9, and the
-four-state reset simulation passes. Run D has been placed, and its database
-passes the floorplan check and the scan shift simulation. Nothing after
-placement has been run.
+four-state reset simulation passes. Run I has been built from a clean
+checkout to a routed GDS and signed off in both modes without its timing
+ECO. The rows of section 1 still name the runs in which they were last
+judged, and the run records give run I's figures.
 
 1. Plan review
 ==============
