@@ -24,6 +24,9 @@ database. A dash marks a figure the run did not reach.
          whole sign-off
    H     Detailed route, ECO     73,196     -82.3     -3,307  -8.3     0        0     17,950
          stopped
+   I     Clean checkout, GDS,    73,196     -37.1     -259    -1.5     0        0     18,067
+         whole sign-off, ECO
+         stopped
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -37,4 +40,6 @@ The records are:
 - `run_g.rst <run_g.rst>`_ first clean detailed route and whole sign-off
 - `run_h.rst <run_h.rst>`_ power grid for the bump feed points, ECO in the
   routing session, and the scan reordering fault
+- `run_i.rst <run_i.rst>`_ clean-checkout ``make signoff`` with port
+  buffers, port register clock taps and the grid of run H
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

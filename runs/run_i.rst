@@ -165,4 +165,67 @@ detailed route again for the missing ECO database. The GDS is 170 MB, and
 the final utilization is 57%. ``signoff run --record`` and ``make checks``
 were run on it from the same checkout.
 
+.. table:: Sign-off of run I against run G
+
+   ============================ ======================== ========================
+   Check                        Run G                    Run I
+   ============================ ======================== ========================
+   Setup, SS                    -70.4 ps, 308 endpoints  -37.1 ps, 14 endpoints
+   Hold, FF                     -4.8 ps, 7 SRAM inputs   -1.5 ps, 2 scan inputs
+   Slew, SS                     684 pins, worst 884 ps   160 pins, worst 360 ps
+   Capacitance                  1 output                 pass
+   Port buffers                 4 ports without          pass
+   Port skew, core_clk          67.8 ps at SS            56.3 ps at FF, 5 registers
+   Clock pin slew, TT           pass                     142.8 ps on 10 pins
+   IR drop, VDD and VSS         6.29%, 6.34%             2.30%, 2.31%
+   DRC, LVS, equivalence        pass                     pass
+   Gate simulation, mutants     pass                     pass
+   ============================ ======================== ========================
+
+The worst setup path runs from ``u_decision.g_group[61]`` to
+``u_decision.p_hit_def``, in the decision loop, and the worst hold path
+from ``u_scoreboard.g_reg[12].g_real.held_q`` to the scan input of
+``u_bundle_buffer.p_group[148]``.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.037142 ns (at least 0), u_decision.g_group[61]$_DFF_P_/QN
+        to u_decision.p_hit_def$_DFF_P_/D; 14 of 22608 endpoints miss, by 0.2586 ns in all
+   fail hold/func/FF: -0.001455 ns (at least 0), u_scoreboard.g_reg[12].g_real.held_q$_SDFFE_PN0P_/QN
+        to u_bundle_buffer.p_group[148]$_DFF_P_/SI; 2 of 22606 endpoints miss
+   fail slew/func/TT: 142.76 ps (at most 60), u_feedback_in.wb_reg_r[27]$_DFF_P_/CLK; 10 of 10848 pins over
+   fail port_skew/func/FF/core_clk: 0.056262 ns (at most 0.05555), u_feedback_in.wb_reg_r[27]$_DFF_P_/CLK
+        at 0.2586, mean 0.2023; 5 of 1127 port registers over
+   fail drop/VDD: 2.3036 % (at most 2), 16.1 mV at hold21719 (202.635, 15.93)
+   fail drop/VSS: 2.3089 % (at most 2), 16.2 mV at u_bundle_buffer.g_slice[3].u_sram.u_macro (5.26, 133.344)
+
+The port buffers and the grid of run H fixed their checks, and the drop
+fell from 6.3% to 2.3%. The port register taps moved the port skew miss
+from SS to FF and from eleven registers to five, but one tap drives ten
+``u_feedback_in`` clock pins with a 142.8 ps slew at TT, so it breaks the
+clock slew limit of 60 ps. That tap was placed by the midpoint rule and
+not sized or checked for slew. Setup, hold and signal slew are what the
+ECO was to repair.
+
+The whole run ended SIGNOFF FAIL, because two rows of ``signoff/pending``
+(port buffers and capacitance) no longer had anything under them, and the
+clock slew miss had no row. The rows were brought up to date after it.
+The own checks passed: the scan shift through the eight chains, the
+four-state reset simulation, utilization 50.0% at the floorplan, SLVT
+7.5% of cells, no withdrawn shape in either netlist or the GDS, and the
+clock figures (``core_clk`` insertion 270.0 to 516.4 ps, ``l2_clk`` 240.2
+to 314.5 ps).
+
+8. Open
+=======
+
+- The ECO: the fix of section 6 has not been routed. The next run from
+  the clock tree stage needs about three hours to sign-off.
+- The clock slew and port skew of the ``u_feedback_in`` tap: the tap
+  needs a slew check, or a split, at the tree stage.
+- IR drop at 2.3% against 2%.
+- Global route leaves detours after hold repair, which the routing
+  session now repairs. The two copies of the capacitance scaling, in
+  ``groute.tcl`` and ``droute.tcl``, were left as run.
+
 .. image:: images/run_i_route.png

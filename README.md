@@ -8,37 +8,41 @@ groups replay in order, one per cycle, once their fill returns. The 512-bit
 L2 fill bus passes through the block in two register stages on its own
 clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
 
-![Routed layout, run G](doc/layout.png)
+![Routed layout, run I](doc/layout.png)
 
-*Routed layout of run G, drawn by `scripts/route_picture.py` from its GDS:
+*Routed layout of run I, drawn by `scripts/route_picture.py` from its GDS:
 M2 to M7 in colour, the M8 and M9 mesh hatched. Bundle buffer column on the
 west edge, replay queue rows north and south on the east side, fill bus
 running north to south west of them.*
 
 ## Targets and results
 
-The block is **not signed off**. Run G is the first routed block: its
-detailed route is clean and the whole `signoff` run was made on it in both
-modes, but its timing ECO did not run, and setup, slew, port skew and the
-static IR drop miss their limits. Every miss stands in `signoff/pending`.
-The figures below come from the runs named beside them (records in
-`runs/`).
+The block is **not signed off**. Run I was built by `make signoff RECORD=1`
+from a clean checkout: its detailed route is clean and the whole `signoff`
+run was made on it in both modes, but its timing ECO stopped at its first
+repair (section 6 of its record), so the GDS holds the detailed route as
+routed. Setup, hold, slew, clock pin slew, port skew and the static IR drop
+miss their limits, and every miss stands in `signoff/pending`. The figures
+below come from the runs named beside them (records in `runs/`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | -70.4 ps routed and extracted, no ECO | run G, `signoff` |
-| Hold, FF | slack >= 0 | -4.8 ps on 7 SRAM inputs, no ECO | run G, `signoff` |
-| Port registers near the mean clock arrival | within 55.6 ps | 67.8 ps at SS (11 of 1,127 registers) | run G, `signoff` |
-| Starting utilization | 50% | 50.0% at the floorplan | run G, `make check-targets` |
-| SLVT share | <= 25% of cells | 7.2% | run G, `make check-targets` |
-| Static IR drop, bump feed points | <= 2% per rail | 6.3% | run G, `signoff` |
+| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | -37.1 ps on 14 endpoints, routed and extracted, no ECO | run I, `signoff` |
+| Hold, FF | slack >= 0 | -1.5 ps on 2 scan inputs, no ECO | run I, `signoff` |
+| Signal slew, SS | <= 320 ps | 160 pins over, worst 360 ps | run I, `signoff` |
+| Clock pin slew, TT | <= 60 ps | 142.8 ps on 10 pins behind one port register tap | run I, `signoff` |
+| Port registers near the mean clock arrival | within 55.6 ps | 56.3 ps at FF (5 of 1,127 registers) | run I, `signoff` |
+| Port buffers | one at each port | pass | run I, `signoff` |
+| Starting utilization | 50% | 50.0% at the floorplan | run I, `make checks` |
+| SLVT share | <= 25% of cells | 7.5% | run I, `make checks` |
+| Static IR drop, bump feed points | <= 2% per rail | 2.30% VDD, 2.31% VSS | run I, `signoff` |
 | Fill wakeup to replayed group | <= 6 cycles | 3 cycles | testbench `replay_latency` |
 | Throughput | one group per cycle | 100 groups per 100 cycles | testbench `workload` |
-| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run G, `make check-targets` |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,184 after synthesis | run G, `signoff` |
-| Testbench, coverage, mutants, gate simulation | pass | pass | run G, `signoff` |
-| DRC, LVS, equivalence | pass | pass (DRC on 71 of 352 windows, as the command samples) | run G, `signoff` |
-| Sign-off | SIGNOFF PASS | not signed off: ir, slack, clocks and electrical fail and are open in `signoff/pending` | run G, `signoff --record` |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run I, `make checks` |
+| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis | run I |
+| Testbench, coverage, mutants, gate simulation | pass | pass | run I, `signoff` |
+| DRC, LVS, equivalence | pass | pass | run I, `signoff` |
+| Sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks and ir fail and are open in `signoff/pending` | run I, `signoff --record` |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates.
@@ -55,27 +59,28 @@ the four-state reset simulation and the target checks.
 
 Open, with the cause in the run records:
 
-- Setup, slew and capacitance on the routed block. Run G's ECO, run as a
-  stage of its own, rerouted every net over the old wires and was stopped.
-  The ECO now runs in the detailed routing session. In run H it repaired
-  the design and kept the other wires, but its first routing pass still
-  covered the whole die and the session ended before it converged.
-- Static IR drop. The supply pins now stand only at the bump feed points, and
-  the grid of run G drops 6.3%. The grid of run H, with denser M6 to M9
-  straps and wider M5 straps over the SRAMs, read 1.4% in an own analysis
-  of the placed block; `signoff` has not measured it, because run H's
-  netlist failed equivalence.
-- Run H's netlist lost one functional bit in the scan chain reordering,
-  which moved a shared port buffer with the last flop of chain 0. The
-  reordering is fixed and its result passes equivalence on run H's
-  placement, but no block has been routed with the fix.
-- Port skew: the `u_feedback_in` registers sit late on the clock tree.
-- Port buffers: `core_rst_n`, `l2_rst_n`, `fill_in_valid` and
-  `fill_out_valid` reach logic without a buffer.
+- The timing ECO on the routed block. In run I it stopped at its first
+  repair (RSZ-0074), after the routing session had estimated parasitics
+  from global routes. The ECO now sets placement estimates first; that fix
+  passed repair and incremental global route on run I's routed database,
+  but no ECO has been routed. Setup, hold and signal slew wait on it.
+- `make signoff` from a clean checkout ran through synthesis, placement,
+  the tree, global route and detailed route in run I, and stopped at the
+  ECO. Its final stage, the whole `signoff` run and `make checks` were then
+  run by hand on the routed database.
+- Clock pin slew and port skew: one port register clock tap of run I
+  drives ten `u_feedback_in` clock pins at 142.8 ps at TT.
+- Static IR drop: 2.3% per rail on run H's grid with the supply pins at the
+  bump feed points, against 2%.
 - Synthesis gives about 73,200 cells against the planned 50,000, because
   the scoreboard lookups for four candidate groups dominate.
+- CI takes about 26 minutes against the 20-minute aim. Placement, which is
+  bound by its single-threaded timing repair, takes about 18 of them.
 - The weaknesses of the testbench are listed in the verification plan,
   section 5.
+
+`signoff` is the project's sign-off command and is needed to build and
+judge the block. Its own checks are not repeated by the project's scripts.
 
 ## Tools
 
