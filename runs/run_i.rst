@@ -209,7 +209,10 @@ ECO was to repair.
 
 The whole run ended SIGNOFF FAIL, because two rows of ``signoff/pending``
 (port buffers and capacitance) no longer had anything under them, and the
-clock slew miss had no row. The rows were brought up to date after it.
+clock slew miss had no row. The rows were brought up to date after it,
+and ``signoff run --only electrical,clocks,slack`` on the same database
+then reported each of the three groups OPEN (SIGNOFF PARTIAL, as an
+``--only`` run). The IR rows were not run again.
 The own checks passed: the scan shift through the eight chains, the
 four-state reset simulation, utilization 50.0% at the floorplan, SLVT
 7.5% of cells, no withdrawn shape in either netlist or the GDS, and the
