@@ -47,8 +47,11 @@ estimate_parasitics -global_routing
 puts [format "droute: before repair setup wns %.1f ps, hold wns %.1f ps, %d slew violations" \
     [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] [sta::max_slew_violation_count]]
-repair_design
-repair_timing -setup -setup_margin 0 -verbose
+# Run K's routed ECO read 32 ps less than its estimates, and its detailed
+# route 48 ps less than this repair's global route figure, so repair here
+# aims at 25 ps of setup and 10% below the slew limit.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 25 -verbose
 
 # An incremental route runs no iterations to remove overflow (GRT-0116
 # in run J's global route stage), so the block is then routed again whole.

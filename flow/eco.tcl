@@ -56,27 +56,78 @@ set failing [expr {$setup_wns < 0 || $hold_wns < 0 || $slews > 0 || $caps > 0}]
 # Repair
 # ============================================================================
 
-if {$failing} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+# Margins. In run K the ECO's repair reached +0.3 ps with the changed nets
+# estimated from placement, and read -32.2 ps once they were routed and
+# extracted; hold repair to 5 ps left -0.7 ps at sign-off, and 71 of 154
+# slew violations stayed. Repair therefore aims at 30 ps of setup, 15 ps of
+# hold and 15% below the slew and capacitance limits, and a second round
+# runs on the routed and extracted result if anything still fails.
+set eco_setup_margin 30
+set eco_hold_margin  15
+set eco_slew_margin  15
+set eco_cap_margin   15
+set eco_rounds       2
 
-    # Each instance is recorded with its master and place, so that the
-    # wires of every net whose pins change can be removed before rerouting.
-    proc placement_snapshot {} {
-        set snapshot [dict create]
-        foreach inst [[ord::get_db_block] getInsts] {
-            dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        }
-        return $snapshot
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Each instance is recorded with its master and place, so that the wires
+# of every net whose pins change can be removed before rerouting.
+proc placement_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
+    return $snapshot
+}
+
+# The router can stop on a net that the ECO did not touch, with a pin that
+# has no access point (DRT-1231 on a routed block). The nets that its
+# message names lose their wires too and the route is run again; if it
+# names none, or stops a second time, every signal wire is removed and the
+# block is routed again on its global routes.
+proc eco_route {reports round} {
+    return [catch {
+        detailed_route \
+            -output_drc $reports/6_eco_drc_$round.rpt \
+            -verbose 1
+    } message]
+}
+proc eco_message_nets {message} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach word [regexp -all -inline {[^\s(),]+} $message] {
+        set word [string trimright $word .]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm $pin_name]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+        }
+        if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
+# One round: repair on the current parasitics, legalize the new and resized
+# cells only, reroute the nets whose pins changed, write the database and
+# read its extracted parasitics.
+proc eco_round {round} {
+    global block reports eco_setup_margin eco_hold_margin eco_slew_margin eco_cap_margin
     set old_cells [placement_snapshot]
 
     # Buffer removal and pin swaps would change nets without touching their
     # cells, so both are left out here.
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin 5 -verbose
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
     # Only new and resized cells move in legalization.
     set locked {}
@@ -112,49 +163,15 @@ if {$failing} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: [dict size $touched] nets rerouted"
+    puts "eco: round $round, [dict size $touched] nets rerouted"
 
-    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion_$round.rpt
 
     set_thread_count $::env(ROUTE_THREADS)
-
-    # The router can stop on a net that the ECO did not touch, with a pin
-    # that has no access point (DRT-1231 on a routed block). The nets that
-    # its message names lose their wires too and the route is run again;
-    # if it names none, or stops a second time, every signal wire is
-    # removed and the block is routed again on its global routes.
-    proc eco_route {reports} {
-        return [catch {
-            detailed_route \
-                -output_drc $reports/6_eco_drc.rpt \
-                -verbose 1
-        } message]
-    }
-    proc eco_message_nets {message} {
-        set block [ord::get_db_block]
-        set nets [dict create]
-        foreach word [regexp -all -inline {[^\s(),]+} $message] {
-            set word [string trimright $word .]
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm $pin_name]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-            }
-            if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-        return $nets
-    }
     set attempt 1
-    while {[eco_route $reports]} {
+    while {[eco_route $reports $round]} {
         set message [string trim $::errorInfo]
-        puts "eco: detailed route attempt $attempt stopped: [lindex [split $message \n] 0]"
+        puts "eco: round $round, detailed route attempt $attempt stopped: [lindex [split $message \n] 0]"
         if {$attempt >= 3} {
             error "eco: detailed route stopped three times"
         }
@@ -177,18 +194,29 @@ if {$failing} {
         }
         incr attempt
     }
+    puts "eco: round $round, [detailed_route_num_drvs] routing violations"
 
     if {![design_is_routed]} {
         error "eco: some nets are not routed"
     }
 
+    # The database is written before extraction, which would drop the
+    # router's patches from this session's wires.
     write_db $::env(FLOW_DIR)/6_eco.odb
     extract_routed $::env(FLOW_DIR)/6_eco.odb $::env(FLOW_DIR)/6_eco.spef
-    puts [format "eco: after setup wns %.1f ps tns %.1f ps, hold wns %.1f ps, %d slew and %d capacitance violations" \
-        {*}[eco_figures]]
-} else {
+}
+
+if {!$failing} {
     puts "eco: nothing fails, the routed block is kept as it is"
     write_db $::env(FLOW_DIR)/6_eco.odb
+}
+for {set round 1} {$failing && $round <= $eco_rounds} {incr round} {
+    eco_round $round
+    set after [eco_figures]
+    lassign $after setup_wns setup_tns hold_wns slews caps
+    puts [format "eco: after round %d setup wns %.1f ps tns %.1f ps, hold wns %.1f ps, %d slew and %d capacitance violations" \
+        $round {*}$after]
+    set failing [expr {$setup_wns < 0 || $hold_wns < 0 || $slews > 0 || $caps > 0}]
 }
 
 # ============================================================================

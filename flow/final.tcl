@@ -44,7 +44,7 @@ global_connect
 # grid from (25, 25) um with VDD and VSS alternating, so that the drop
 # across the mesh is counted. A bump lands on every M9 strap of its rail
 # whose centre lies under it: the straps are 2.0 um wide at a pitch of
-# 5.4 um for each rail, so two or three of them. Run I fed only the one
+# 4.4 um for each rail, so three or four of them. Run I fed only the one
 # nearest the bump's centre, and its drop was 2.30% on VDD against 2%.
 set tech      [ord::get_db_tech]
 set m9        [$tech findLayer M9]

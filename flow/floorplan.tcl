@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl  Core outline from the synthesized area
+# floorplan.tcl  Frozen outline and the synthesized area in it
 # ----------------------------------------------------------------------------
 
 foreach lef $::env(LEF_FILES) {
@@ -34,15 +34,15 @@ foreach inst [$block getInsts] {
 # Outline
 # ============================================================================
 
-# Standard cells and macros fill half of the core, which is 1.4 times as
-# wide as it is tall. The height is a whole number of rows.
-set utilization 0.50
-set aspect      1.4
+# The outline is frozen at RTL freeze (block specification, section 5.1):
+# the frozen synthesis at 50% utilization, cells and macros over the core,
+# with the core 1.4 times as wide as it is tall, rounded to the site and
+# the row height, and four rows of margin on every side. The die is
+# 213.462 x 153.36 um, 32,736.5 um2.
 set row_height  0.270
 set site_width  0.054
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_width  [expr {3913 * $site_width}]
+set core_height [expr {560 * $row_height}]
 set margin      [expr {4 * $row_height}]
 
 initialize_floorplan -site asap7sc7p5t \

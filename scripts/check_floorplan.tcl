@@ -52,6 +52,24 @@ verdict utilization [expr {abs($utilization - 50.0) <= 1.0}] [format "%.1f%% of 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict outline [expr {abs($aspect - 1.4) <= 0.05}] [format "core %.1f x %.1f um, aspect %.2f, target 1.4" [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect]
 
+# Frozen outline (block specification, section 5.1): die 213.462 x 153.36 um,
+# core inset by four rows, at most 33,000 um2 of die
+set die [$block getDieArea]
+set frozen_die  {0.0 0.0 213.462 153.36}
+set frozen_core {1.08 1.08 212.382 152.28}
+set die_um  [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+set core_um [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+set same 1
+foreach have [concat $die_um $core_um] want [concat $frozen_die $frozen_core] {
+    if {abs($have - $want) > 0.0005} {
+        set same 0
+    }
+}
+set die_area [expr {[$die dx] * [$die dy] / $dbu / $dbu}]
+verdict frozen_outline [expr {$same && $die_area <= 33000.0}] \
+    [format "die %s, core %s um, die area %.1f um2, frozen die %s, core %s, at most 33,000 um2" \
+        $die_um $core_um $die_area $frozen_die $frozen_core]
+
 # ============================================================================
 # Placed database
 # ============================================================================
