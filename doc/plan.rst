@@ -9,7 +9,7 @@ and issues the group whole, stalls it, or defers it when it depends on a
 load miss. Deferred groups, and groups whose loads missed, are kept in a
 256-entry replay queue and replay in order, one per cycle, once their fills
 have returned. The block is implemented flat on ASAP7 at 900 MHz with about
-50,000 cells and twelve SRAM macros, and it carries the 512-bit fill bus
+73,200 cells after synthesis and twelve SRAM macros, and it carries the 512-bit fill bus
 from the L2 to the data cache through two register stages from its north
 edge to its south edge.
 
@@ -56,7 +56,10 @@ The first synthesis of the full RTL gave 72,022 cells, well above the
 estimate, because the early lookup for four candidate groups (P, G and two
 read-ahead entries) and the 9-bit writer and reader names of the
 scoreboard are larger than planned. N is therefore 8, the value nearest
-the plan, and the run records give the counts.
+the plan. With eight entries the frozen synthesis gives 73,196 cells
+(run L), and this count replaces the planning estimate of 50,000 in the
+outline of section 5.1. The run records give the counts after each
+stage.
 
 The outstanding tag bits record every fill tag reported with a miss,
 whether or not the miss found a free tracker entry. A fill wakeup clears
@@ -334,17 +337,60 @@ registers by the east pins, at the far end of the tree.
 5.1 Outline and core size
 -------------------------
 
-The core holds about 6,500 um2 of standard cells and 6,554 um2 of macros.
-At the starting utilization of 50%, counted as cells and macros over the
-core area, the core needs (6,500 + 6,554) / 0.5 = 26,108 um2. At an
-aspect ratio of 1.4:1, wide east-west, the width is the square root of
-26,108 x 1.4, or 191 um. The core is about 190 x 136 um (25,840 um2,
-50.5% utilization). The edges are rounded to the placement site
-(0.054 um) and the row height (0.27 um).
+The outline was frozen at RTL freeze from the frozen synthesis, which
+gives 9,421.0 um2 of standard cells and 6,554.2 um2 of macros. At the
+starting utilization of 50%, counted as cells and macros over the core
+area, the core needs (9,421.0 + 6,554.2) / 0.5 = 31,950 um2. At an aspect
+ratio of 1.4:1, wide east-west, and with the edges rounded to the
+placement site (0.054 um) and the row height (0.27 um), the core is 3,913
+sites by 560 rows. Four rows of margin surround it.
 
-The cell area is an estimate. The first synthesis gives the measured
-figure, and the outline is corrected from it. The measured area and the
-resulting outline are recorded in the run records in runs/.
+.. table:: Frozen outline
+
+   ====== ================================== ========================
+   Item   Corners (um)                       Size
+   ====== ================================== ========================
+   Die    (0, 0) to (213.462, 153.36)        213.462 x 153.36 um,
+                                             32,736.5 um2
+   Core   (1.08, 1.08) to (212.382, 152.28)  211.302 x 151.2 um,
+                                             31,948.9 um2
+   ====== ================================== ========================
+
+The limits bound the die at 33,000 um2. The floorplan stage takes these
+coordinates as they stand, and the floorplan check holds the placed
+database to them. The planning estimate of about 6,500 um2 of cells
+(190 x 136 um) was replaced because the scoreboard lookups of four
+candidate groups synthesize to about 73,200 cells, against the 50,000 of
+section 1.
+
+The regions and macro rows of section 5.2 were laid out on the planning
+outline of 190 x 136 um. The flow places them relative to the core's
+edges, so on the frozen core the bundle column keeps its place on the
+west edge, the bundle buffer macros are spread over the four quarters of
+its height, and the queue rows and the east strip keep their widths
+against the east edge. The macros stand as given below, in the placed
+database of run L.
+
+.. table:: Macro positions on the frozen outline
+
+   ==================================== ================== =========== ==================================
+   Instance                             Macro              Orientation Box (um)
+   ==================================== ================== =========== ==================================
+   ``u_bundle_buffer.g_slice[0]``       fakeregfile_64x64  MY          (1.08, 6.00) to (9.44, 34.00)
+   ``u_bundle_buffer.g_slice[1]``       fakeregfile_64x64  MY          (1.08, 43.82) to (9.44, 71.82)
+   ``u_bundle_buffer.g_slice[2]``       fakeregfile_64x64  MY          (1.08, 81.60) to (9.44, 109.60)
+   ``u_bundle_buffer.g_slice[3]``       fakeregfile_64x64  MY          (1.08, 119.42) to (9.44, 147.42)
+   ``u_replay_queue.g_macro[0]``        fakeram_256x64     R180        (109.50, 110.23) to (126.22, 152.23)
+   ``u_replay_queue.g_macro[1]``        fakeram_256x64     MX          (136.22, 110.23) to (152.94, 152.23)
+   ``u_replay_queue.g_macro[2]``        fakeram_256x64     R180        (156.94, 110.23) to (173.66, 152.23)
+   ``u_replay_queue.g_macro[3]``        fakeram_256x64     MX          (183.66, 110.23) to (200.38, 152.23)
+   ``u_replay_queue.g_macro[4]``        fakeram_256x64     MY          (109.50, 1.10) to (126.22, 43.10)
+   ``u_replay_queue.g_macro[5]``        fakeram_256x64     R0          (136.22, 1.10) to (152.94, 43.10)
+   ``u_replay_queue.g_macro[6]``        fakeram_256x64     MY          (156.94, 1.10) to (173.66, 43.10)
+   ``u_replay_queue.g_macro[7]``        fakeram_256x64     R0          (183.66, 1.10) to (200.38, 43.10)
+   ==================================== ================== =========== ==================================
+
+Coordinates are those of the die, whose core starts at (1.08, 1.08).
 
 5.2 Regions
 -----------
@@ -388,6 +434,15 @@ of the queue rows, which keeps its fences along macro-free edges and lets
 its wires between the stages cross only standard-cell rows. Other cells may be
 placed in the corridor between the fences.
 
+The fill fences were not built. The flow places the fill stages by timing
+alone. In the placement of run L the 528 data and control flops of
+stage 1 lie within 17 um of the north edge (y from 135 to 152 um), those
+of stage 2 within 47 um of the south edge, and the two valid flops and the
+``l2_rst_n`` synchronizer together at y = 47.5 um, all between x = 61.5
+and 104.0 um, under the span of the fill pins. The stages therefore stay
+in the corridor without fences, but stage 2 is spread over about eight
+times the planned depth of 5.4 um.
+
 5.3 Pins
 --------
 
@@ -401,12 +456,12 @@ north and south edges.
    Edge   Ports                                             Pins  Layers       Span (um)    Pitch per
                                                                                             layer (um)
    ====== ================================================= ===== ============ ============ ==============
-   North  ``fill_in_`` (529), ``l2_clk``, ``l2_rst_n``      531   M5, M7       x 40 to 80   0.15
-   South  ``fill_out_`` (529), ``core_clk``,                531   M5, M7       x 40 to 80   0.15
+   North  ``fill_in_`` (529), ``l2_clk``, ``l2_rst_n``      531   M5, M7       x 63 to 103  0.15
+   South  ``fill_out_`` (529), ``core_clk``,                531   M5, M7       x 63 to 103  0.15
           ``core_rst_n``
-   East   ``iss_`` (515), ``opc_`` (256), ``wb_`` (54),     851   M4, M6       y 0 to 136   0.32
+   East   ``iss_`` (515), ``opc_`` (256), ``wb_`` (54),     851   M4, M6       y 0 to 151   0.36
           ``ld_`` (24), ``sts_`` (2)
-   West   ``bnd_`` (258), ``scan_en``, ``test_mode``,       276   M6           y 0 to 136   0.49
+   West   ``bnd_`` (258), ``scan_en``, ``test_mode``,       276   M6           y 0 to 151   0.55
           ``scan_in`` (8), ``scan_out`` (8)
    Total                                                    2,189
    ====== ================================================= ===== ============ ============ ==============
@@ -416,12 +471,12 @@ on both edges, and alternate between M5 and M7. With 265 pins on M5 and
 264 on M7 over 40 um, pins on one layer are 40 / 264 = 0.152 um apart,
 which is 3.2 M5 tracks (0.048 um) or 2.4 M7 tracks (0.064 um). Every pin
 has a free track beside it. The wires between the stages run straight
-down on the same layers. ``l2_clk`` and ``l2_rst_n`` sit just east of the
-span on the north edge. ``core_clk`` and ``core_rst_n`` enter near the
-middle of the south edge, in the pin channel of the western macro pair.
+down on the same layers. ``l2_clk`` and ``l2_rst_n`` sit just west of the
+span on the north edge. ``core_clk`` and ``core_rst_n`` enter just east of
+the span on the south edge, west of the operand store row.
 
 The east edge carries 851 pins, about 426 per layer. Their pitch is
-136 / 425 = 0.32 um, or 6.7 M4 tracks (0.048 um) and 5.0 M6 tracks
+151.2 / 425 = 0.36 um, or 7.4 M4 tracks (0.048 um) and 5.6 M6 tracks
 (0.064 um). The pins are grouped by where their logic sits. ``iss_group``
 and the ``iss_`` control bits are at the north end, level with the bundle
 queue row. The ``wb_``, ``ld_`` and ``sts_`` pins are in the middle, level
@@ -440,8 +495,8 @@ The grid is built as follows:
   rails
 - M6 straps of 0.288 um and M7 straps of 0.544 um, both at a pitch of
   5.4 um over the whole core
-- an M8 and M9 mesh of 2.0 um straps at a pitch of 5.4 um, which carries
-  the current across the block
+- an M8 and M9 mesh of 2.0 um straps at a pitch of 4.4 um for each rail,
+  0.2 um apart, which carries the current across the block
 - VDD and VSS pins on M9 at the feed points only
 
 The M6 and M7 pitch is set by the bundle buffer register files. The

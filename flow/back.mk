@@ -79,30 +79,82 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v &: $(FLOW_
 # Hand-off views
 # ============================================================================
 
-# Each corner's Liberty model is written in a session of its own, because
-# with several corners loaded the fast model takes the slow clock-to-output.
-views: $(VIEW_DIR)/kallavesi_isu.gds $(VIEW_DIR)/kallavesi_isu.lef \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kallavesi_isu_$(corner).lib) \
-       $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/kallavesi_isu_$(mode).sdc)
+VIEW_NAME     := $(VIEW_DIR)/kallavesi_isu
+VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib)
+VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef)
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
 
-$(VIEW_DIR)/kallavesi_isu.gds: $(FLOW_DIR)/6_final.gds
+$(eval $(call content_stamp,view_extract,$(ISU_ROOT)/flow/extract.tcl))
+$(eval $(call content_stamp,view_model,$(ISU_ROOT)/flow/view_lib.tcl))
+$(eval $(call content_stamp,view_abstract,$(ISU_ROOT)/scripts/check_abstract.tcl))
+
+.PHONY: check-abstract
+
+views: $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_physical.v \
+       $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_DIR)/port_timing.txt $(VIEW_SDCS) \
+       $(VIEW_DIR)/pin_order.txt
+
+# GDS
+# The withdrawn shapes are checked in the flow's GDS by check-targets.
+$(VIEW_NAME).gds: $(FLOW_DIR)/6_final.gds | check-targets
 	mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEW_DIR)/kallavesi_isu.lef $(VIEW_DIR)/kallavesi_isu.v $(VIEW_DIR)/kallavesi_isu.spef &: \
-        $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sha
+# LEF abstract and netlists
+# The abstract is read back in a fresh session, and removed if it fails.
+$(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_physical.v: export ABSTRACT_LEF = $(VIEW_NAME).lef
+$(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_physical.v &: \
+        $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/views.sha $(STAMP_DIR)/view_abstract.sha
 	$(call run_stage,7_views,flow/views.tcl)
+	$(call run_stage,7_views_abstract,scripts/check_abstract.tcl) || { rm -f $(VIEW_NAME).lef; exit 1; }
 
+# Read-back of another abstract, such as ABSTRACT=/tmp/broken.lef
+ABSTRACT      ?= $(VIEW_NAME).lef
+check-abstract: export ABSTRACT_LEF = $(abspath $(ABSTRACT))
+check-abstract:
+	$(call run_stage,7_views_abstract,scripts/check_abstract.tcl)
+
+# SPEF per corner
+# The kit has one extraction rules file, so the slow, typical and fast SPEF
+# are the same extraction, written once under each corner's name.
+$(VIEW_SPEFS): export EXTRACT_DB = $(FLOW_DIR)/6_final.odb
+$(VIEW_SPEFS): export EXTRACT_SPEF = $(VIEW_NAME)_slow.spef
+$(VIEW_SPEFS) &: $(FLOW_DIR)/6_final.odb $(STAMP_DIR)/view_extract.sha
+	mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_SPEFS)
+	$(call run_stage,7_views_extract,flow/extract.tcl)
+	cp $(VIEW_NAME)_slow.spef $(VIEW_NAME)_typical.spef
+	cp $(VIEW_NAME)_slow.spef $(VIEW_NAME)_fast.spef
+
+# Liberty per corner, each in a session of its own
+define corner_view
+$(VIEW_NAME)_$(1).lib $(VIEW_NAME)_$(1)_arrival.txt: export VIEW_CORNER = $(1)
+$(VIEW_NAME)_$(1).lib $(VIEW_NAME)_$(1)_arrival.txt &: \
+        $(VIEW_NAME)_$(1).spef $(STAMP_DIR)/views.sha $(STAMP_DIR)/view_model.sha
+	$$(call run_stage,7_views_$(1),flow/view_lib.tcl)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
+
+# Port timing of the models against the budgets
+$(VIEW_DIR)/port_timing.txt: $(VIEW_LIBS) $(ISU_ROOT)/doc/plan.rst $(ISU_ROOT)/scripts/port_timing.py
+	cd $(ISU_ROOT) && python3 scripts/port_timing.py $@ doc/plan.rst $(VIEW_LIBS)
+
+# SDC per mode
 define mode_view
-$(VIEW_DIR)/kallavesi_isu_$(1).sdc: export VIEW_MODE = $(1)
-$(VIEW_DIR)/kallavesi_isu_$(1).sdc: $(VIEW_DIR)/kallavesi_isu.spef $(STAMP_DIR)/views.sha
+$(VIEW_NAME)_$(1).sdc: export VIEW_MODE = $(1)
+$(VIEW_NAME)_$(1).sdc: $(VIEW_NAME)_slow.spef $(STAMP_DIR)/views.sha
 	$$(call run_stage,7_views_$(1),flow/view_sdc.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view,$(mode))))
 
-define corner_view
-$(VIEW_DIR)/kallavesi_isu_$(1).lib: export VIEW_CORNER = $(1)
-$(VIEW_DIR)/kallavesi_isu_$(1).lib: $(VIEW_DIR)/kallavesi_isu.spef $(STAMP_DIR)/views.sha
-	$$(call run_stage,7_views_$(1),flow/views.tcl)
-endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
+# Pin order
+# Generated from the final database and held to the pin table of the block
+# specification before it replaces doc/pin_order.txt.
+$(VIEW_DIR)/pin_order.txt: $(FLOW_DIR)/6_final.odb $(ISU_ROOT)/doc/plan.rst \
+        $(ISU_ROOT)/scripts/pin_order.tcl $(ISU_ROOT)/scripts/check_pin_order.py
+	mkdir -p $(VIEW_DIR) $(FLOW_DIR)/logs
+	cd $(ISU_ROOT) && ODB=$< OUT=$(FLOW_DIR)/logs/7_views_pin_order.txt openroad -exit -no_init \
+	    -no_splash -log $(FLOW_DIR)/logs/7_views_pin_order.log scripts/pin_order.tcl > /dev/null
+	cd $(ISU_ROOT) && python3 scripts/check_pin_order.py $(FLOW_DIR)/logs/7_views_pin_order.txt doc/plan.rst
+	cp $(FLOW_DIR)/logs/7_views_pin_order.txt $@
+	cp $@ $(ISU_ROOT)/doc/pin_order.txt

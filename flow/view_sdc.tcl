@@ -19,6 +19,6 @@ file mkdir $::env(FLOW_DIR)/views
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-read_spef $::env(FLOW_DIR)/views/$design.spef
+read_spef $::env(FLOW_DIR)/views/${design}_slow.spef
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $::env(FLOW_DIR)/views/${design}_$mode.sdc

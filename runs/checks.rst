@@ -15,6 +15,8 @@ and failed, as listed below. The bad inputs were scratch copies under
                                                                           ``Design elaboration failed`` through ORFS
    Floorplan check           Placed database with one bundle buffer       Two failures: not flush with the core edge, and
                              macro rotated to R0                          pins face the wrong side; exit code 1
+   Floorplan check, outline  Run L's floorplan with the die made 4 um     ``FAIL frozen_outline``: die 217.462 x 153.36 um,
+                             wider                                        33,350.0 um2, against the frozen outline
    Scan shift simulation     Netlist with the scan inputs of two flops    ``FAIL scan-shift``: chain 0 pattern after 1408
                              swapped                                      shifts against 1414 flops
    Scan shift simulation     Netlist with ``scan_in[5]`` cut              Pattern never came out of ``scan_out[5]``
@@ -28,6 +30,19 @@ and failed, as listed below. The bad inputs were scratch copies under
    Target check, utilization Floorplan with the macros deleted            ``FAIL utilization``: 29.5%
    Target check, shapes      Netlist and GDS naming ``fakeram_256x128``   Both stages fail, naming the cell
    Target check, inputs      Final netlist and GDS not yet built          Fails naming the missing file
+   LEF abstract read-back    The abstract cut after line 9,000, in the    ``ODB-0292`` (LEF data discarded), ``FAIL
+                             middle of a pin                              check_abstract``, make exits 2
+   LEF abstract read-back    The tool's own ``-bloat_occupied_layers``    ``FAIL clearance 2191 pins under an obstruction``
+                             abstract, which buries the pins
+   LEF abstract, windows     A VSS strip 0.036 um from ``bnd_data[0]``    ``1 pin windows hold metal of another net:
+                             in the abstract's pin window                 bnd_data[0] on M6``; the stage stops
+   Port timing table         Fast model missing                           ``FAIL port_timing``, exit 1, no table written
+   Port timing table         Fast model with the ``sts_`` arcs deleted    ``FAIL port_timing: fast: sts_ out has no
+                                                                          clock-to-output arc to core_clk``, exit 1
+   Port timing table         Slow model cut at 500 kB                     ``FAIL port_timing: unreadable Liberty text``,
+                                                                          exit 1
+   Pin order check           Pin order of a placed test database against  Seven disagreements (spans and pitches of the
+                             the pin table on the planning outline        planning outline); the file is not replaced
    Threshold swap stage      Swap table that maps x1 cells to x2 of the   ``vt_eco: _068729_ changed from INVx1_ASAP7_75t_R
                              same threshold, on run K's ``6_eco.odb``     to INVx2_ASAP7_75t_R, not a threshold twin``; the
                                                                           stage stops before it writes its database
