@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# analysis.mk  Clock, congestion and stage slack reports
+# ----------------------------------------------------------------------------
+
+# make -f scripts/analysis.mk TARGET, with FLOW_DIR and PLATFORM_COPY set to
+# another build when its databases are read. No target here builds or
+# writes a flow database.
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/flow.mk
+include $(ISU_ROOT)/flow/back.mk
+
+.DEFAULT_GOAL := analysis
+
+ANALYSIS_DIR     ?= $(ISU_ROOT)/build/analysis
+ANALYSIS_THREADS ?= 4
+CLOCK_STAGES     ?= 4_cts
+CLOCK_CORNERS    ?= slow fast
+
+# run_analysis SETTINGS,ARGUMENTS: openroad in the stage environment
+run_analysis = mkdir -p $(ANALYSIS_DIR)/logs && \
+                 $(STAGE_ENV) ANALYSIS_DIR=$(ANALYSIS_DIR) $(1) openroad -no_init -no_splash \
+                 -threads $(ANALYSIS_THREADS) $(2)
+
+.PHONY: analysis clock-report congestion-nets stage-slack
+
+analysis: clock-report congestion-nets stage-slack
+
+clock-report congestion-nets stage-slack: NUM_CORES = $(ANALYSIS_THREADS)
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+clock-report:
+	set -e; for stage in $(CLOCK_STAGES); do for corner in $(CLOCK_CORNERS); do \
+	    $(call run_analysis,CLOCK_ODB=$(FLOW_DIR)/$$stage.odb CLOCK_CORNER=$$corner, \
+	        -exit -log $(ANALYSIS_DIR)/logs/clock_$${stage}_$$corner.log scripts/clock_report.tcl); \
+	done; done
+
+congestion-nets:
+	$(call run_analysis,CONGESTION_ODB=$(FLOW_DIR)/5_1_groute.odb, \
+	    -exit -log $(ANALYSIS_DIR)/logs/congestion_nets.log scripts/congestion_nets.tcl)
+
+stage-slack:
+	$(call run_analysis,SLACK_THREADS=$(ANALYSIS_THREADS), \
+	    -exit -log $(ANALYSIS_DIR)/logs/stage_slack.log scripts/stage_slack.tcl)
