@@ -20,10 +20,10 @@ reason given. A row stays open while its run has not been made.
 Status is as of the commit that carries this file. At that commit the
 twelve testbench runs and 240 seeded runs pass, both models pass within
 the limits stated in the block specification, section 9, and the
-four-state reset simulation passes. Run I has been built from a clean
-checkout to a routed GDS and signed off in both modes without its timing
-ECO. The rows of section 1 still name the runs in which they were last
-judged, and the run records give run I's figures.
+four-state reset simulation passes. Run L was built from a clean checkout
+by ``make signoff`` through every stage, its routed ECO included, and
+signed off in both modes. The budget rows below take their status from
+run L.
 
 1. Plan review
 ==============
@@ -226,9 +226,12 @@ The findings on area, pins, timing and power are listed below.
      - Narrower bundle column and east strip, with the history and queue
        logic beside the macro rows, for about 45% locally (block
        specification, section 5.2).
-     - Placement run D
-     - partial, run D has no density or congestion figure, and synthesis gives
-       73,537 cells against about 52,000 planned
+     - Placement and global route of run L (congestion by net type,
+       record L, section 4)
+     - partial, the block routes with no overflow and no router violation,
+       but 47.5% of gcells are at 85% or more of capacity, mostly
+       scoreboard update and decision logic in the band between the queue
+       rows
    * - B3
      - The one-cycle decision loop takes about 1,250 ps at SS in RVT
        (880 ps all SLVT) against 915 ps available.
@@ -236,8 +239,11 @@ The findings on area, pins, timing and power are listed below.
      - Operand states are looked up one cycle early and registered, and
        the decision cycle only corrects them by compares (block
        specification, sections 2.2 and 2.3).
-     - Placed timing of run D; signoff timing
-     - partial, +12.1 ps placed with ideal clocks, routed timing not run
+     - Slack by stage of run L (record L, section 2); ``signoff`` timing
+       of run L
+     - passing, +5.8 ps at SS in run L after detailed route, the routed ECO
+       and threshold swaps; the decision loop loses about 45 ps from
+       global route to routed parasitics
    * - B4
      - Using the tracker match in the decision cycle adds about 325 ps to
        the loop.
@@ -245,9 +251,9 @@ The findings on area, pins, timing and power are listed below.
      - The match is registered first, for a latency of 3 cycles with the
        entry read ahead and 5 without (block specification, sections 2.3
        and 7, and interface, section 4.6).
-     - ``replay_latency`` (3 cycles); placed timing of run D; signoff
-       timing
-     - partial, routed timing not run
+     - ``replay_latency`` (3 cycles); ``signoff`` timing of run L
+     - passing, the latency is 3 cycles and setup passes at +5.8 ps in
+       run L
    * - B5
      - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
        the stock style.
@@ -255,23 +261,28 @@ The findings on area, pins, timing and power are listed below.
      - M5 straps over every macro, full-width M8 and M9 straps over the
        rows, feed points spread under the bumps, and the 2% shared between
        the mesh and the lower layers (block specification, section 5.4).
-     - ``signoff`` ir check on the routed block
-     - open
+     - ``signoff`` ir check on the routed block of run L
+     - passing, 1.551% on VDD and 1.805% on VSS in run L with the mesh at a
+       4.4 um pitch; the split between the mesh and the lower layers is
+       not measured, since the sign-off run gives pin voltages only
    * - B6
      - The cell estimate left out about 7,700 hold and scan buffers.
      - minor
      - Included in the estimate (block specification, section 1).
-     - Synthesis and placement cell counts of runs B to D
-     - partial, 73,537 cells against the 52,000 estimate, before hold buffers
+     - Synthesis and stage cell counts of run L
+     - partial, the frozen synthesis gives 73,196 cells against the 52,000
+       estimate, and the specification now states the measured count
+       (sections 1 and 5.1)
    * - B7
      - SRAM clock pins hung on leaf nets after clock tree synthesis add
        about 45 ps to those leaves.
      - minor
      - Each SRAM clock pin gets its own buffer on the nearest branch before
        skew and hold repair (block specification, section 4.4).
-     - Clock tree report of skew and SRAM clock arrival (run E: SRAM
-       clock pins 16 to 45 ps after the register mean at SS)
-     - partial: the tree of run E was not carried to a clean route
+     - Clock report by sink group of run L (record L, section 3)
+     - passing, the SRAM clock pins arrive 20 to 60 ps before the register
+       mean of 367.5 ps at SS on the built tree, and the block routes
+       clean
 
 2. Review of the replay and ordering rules
 ==========================================

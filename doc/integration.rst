@@ -13,10 +13,11 @@ notes give what is needed to place and connect the block in the SoC.
 ===========
 
 The module is ``kallavesi_isu`` with the ports of the interface
-specification, section 1, and no parameters. The planned core is about
-190 x 136 um, wide east-west (Kallavesi-ISU block specification,
-section 5.1). The exact outline, the measured area and the pin positions
-are those of the LEF view and of the record of the routed run in runs/.
+specification, section 1, and no parameters. The outline is frozen at
+213.462 x 153.36 um (32,736.5 um2), with the core inset by 1.08 um on
+every side (Kallavesi-ISU block specification, section 5.1). The pin
+positions are those of the LEF view and of ``doc/pin_order.txt``, which
+``make views`` regenerates from the final database.
 
 The block contains twelve SRAM macros (``fakeram_256x64`` and
 ``fakeregfile_64x64``). It contains no instance of the withdrawn shapes
@@ -44,11 +45,29 @@ one source, the block assumes no phase relation between them.
    ============ ================= =========== ===============================
 
 Each clock must be supplied at the block's own clock pin, and the fill
-ports are timed against ``l2_clk`` at that pin. The clock insertion delay
-of each clock and the skew of the registers behind the ports are taken
-from the record of the routed run in runs/. The SoC clock tree should
-balance the block's clock pins against that insertion delay, because the
-port budgets count from the mean clock arrival at the block's registers.
+ports are timed against ``l2_clk`` at that pin. The SoC clock tree should
+balance the block's clock pins against the insertion delay below, because
+the port budgets count from the mean clock arrival at the block's port
+registers. The figures are from the sign-off of run L, with extracted
+parasitics.
+
+.. table:: Mean clock arrival at the port registers and their spread
+
+   ============ ======== ==================== ===================== ==========
+   Clock        Corner   Mean arrival (ps)    Furthest register     Limit
+                                              from the mean (ps)    (ps)
+   ============ ======== ==================== ===================== ==========
+   ``core_clk`` SS       351.5                33.7                  55.6
+   ``core_clk`` TT       262.8                27.7                  55.6
+   ``core_clk`` FF       213.2                27.5                  55.6
+   ``l2_clk``   SS       246.9                18.5                  111.1
+   ``l2_clk``   TT       178.7                13.5                  111.1
+   ``l2_clk``   FF       141.5                11.0                  111.1
+   ============ ======== ==================== ===================== ==========
+
+Inside the block ``core_clk`` reaches its sinks between 270 and 496 ps
+at SS on the platform's clock wire model (run L's target check), the
+SRAM clock pins first and the ungated registers last.
 
 2.2 Resets
 ----------
@@ -70,7 +89,10 @@ In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to
 3. Port timing budgets
 ======================
 
-The budgets below are the specification's limits. An input budget is the
+The budgets below are the specification's limits. In run L every port
+group meets them at every corner, the least margin 114 ps for ``iss_`` at
+SS, in the port timing table that ``make views`` writes beside the
+Liberty models. An input budget is the
 latest arrival at the pin, counted from the mean clock arrival at the
 block's registers. An output budget is the time that the logic outside
 needs after the pin, before the next edge. The earliest input change and
@@ -120,18 +142,28 @@ through. The ports are on the edges below.
 The fill pins lie in ascending bit order from west to east, over a 40 um
 span, at the same x on the north and south edges. The L2 side above and
 the data cache below should be aligned to that span, which keeps the SoC's
-fill wires straight. On the east edge ``iss_group`` is at the north end,
+fill wires straight. In the placed pin order the fill pins run from x = 64.5
+to 104.5 um of the die on both edges, west to east as ``valid``,
+``data[0]`` to ``data[511]`` and ``ctrl[0]`` to ``ctrl[15]``, alternating
+between M5 and M7. On the east edge ``iss_group`` is at the north end,
 the ``wb_``, ``ld_`` and ``sts_`` pins are in the middle, and
 ``iss_operand`` and ``opc_data`` are at the south end. The SoC routes
 signals to the block on M1 to M7 only, because M8 and M9 carry power.
+
+The LEF abstract obstructs M1 to M9 over the whole core, so the SoC must
+not route over the block on any layer. Each signal pin has a window of two
+track pitches in the obstruction of the die margin, through which the
+router reaches it. The block's own M8 and M9 mesh covers the core, and the
+SoC grid joins it only at the M9 supply pins.
 
 5. Scan
 =======
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chain 7 holds the ``l2_clk`` flops and chains 0 to 6 the ``core_clk``
-flops. No chain crosses a clock domain. The chain lengths are taken
-from the record of the routed run in runs/.
+flops. No chain crosses a clock domain. In run L chains 0 to 6 hold 1,398
+flops each and chain 7 holds 1,058, ordered by clock leaf. The scan shift
+simulation of the routed netlist shifts a pattern through every chain.
 
 ``scan_en`` = 1 shifts the chains and opens every clock gate.
 ``test_mode`` = 1 bypasses both reset synchronizers, so each reset follows
@@ -150,8 +182,11 @@ from its M9 pins down to the cell and macro rails. The drop of the SoC grid
 and the package up to those pins adds to it, so the chip's total budget
 must be shared out between the levels with the block's 2% as its own
 share. The IR analysis takes 4 mW for each ``fakeram_256x64`` and 2 mW for
-each ``fakeregfile_64x64``. The block's power and its measured drop are
-taken from the record of the routed run in runs/.
+each ``fakeregfile_64x64`` on top of their Liberty power. On the sign-off
+workload of run L the block draws 112.5 mW at TT, and its static drop is
+1.551% on VDD and 1.805% on VSS. The 44 M9 pins lie under the 12 bumps of
+the assumed map, 16 um bumps on a 50 um grid from (25, 25) um with VDD
+and VSS alternating.
 
 7. Hand-off views
 =================
@@ -164,21 +199,33 @@ taken from the record of the routed run in runs/.
    ========== ============================== =======================================
    View       File                           Content
    ========== ============================== =======================================
-   GDS        ``kallavesi_isu.gds``          Layout of the routed block
-   LEF        ``kallavesi_isu.lef``          Abstract with outline, pins, whole
-                                             obstructions on M1 to M9 around the
-                                             pins, and supply pins on M9
+   GDS        ``kallavesi_isu.gds``          Layout of the routed block, after the
+                                             check for withdrawn shapes
+   LEF        ``kallavesi_isu.lef``          Abstract with outline, pins, an
+                                             obstruction of M1 to M9 over the core
+                                             with a window at each pin, and supply
+                                             pins on M9 at the feed points; read
+                                             back in a fresh session
    Liberty    ``kallavesi_isu_slow.lib``,    Timing model at each corner, each
               ``_typical.lib``,              written in an OpenROAD session of its
               ``_fast.lib``                  own
-   Netlist    ``kallavesi_isu.v``            Verilog of the routed block, with scan
-                                             chains and clock gates
-   SPEF       ``kallavesi_isu.spef``         Parasitics extracted from the routed
-                                             block
+   Netlist    ``kallavesi_isu.v``,           Verilog of the routed block without
+              ``kallavesi_isu_physical.v``   and with taps, fill and supplies
+   SPEF       ``kallavesi_isu_slow.spef``,   Parasitics extracted from the routed
+              ``_typical.spef``,             block; the kit has one set of rules,
+              ``_fast.spef``                 so the three files are one extraction
    SDC        ``kallavesi_isu_func.sdc``,    Constraints of the functional and shift
               ``_shift.sdc``                 modes, with the port delays resolved
                                              against the routed clock tree
+   Port       ``port_timing.txt``            Each port group's model timing against
+   timing                                    the budgets of section 3
+   Pin order  ``pin_order.txt``              Every pin with its edge, layer and
+                                             place, also in ``doc/pin_order.txt``
    ========== ============================== =======================================
+
+In run L every view but the LEF abstract was built. The abstract stopped
+at its own check, because another net's M5 wire lies inside the windows
+of three ``fill_out_`` pins, and it is not yet delivered.
 
 The Liberty models are written from the functional constraints without
 their driving cells, because OpenROAD's model writer adds the clock port's

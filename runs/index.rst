@@ -32,6 +32,9 @@ database. A dash marks a figure the run did not reach.
          whole sign-off; ECO
          lost patches, swaps
          on the detailed route
+   L     Clean checkout, GDS,    73,196     +5.8      0       +4.8     0        0     18,159
+         whole sign-off; two
+         ECO rounds, swaps
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -51,4 +54,6 @@ The records are:
   bump feed points, ECO route retry; cut off after the tree
 - `run_k.rst <run_k.rst>`_ first ``make signoff`` through every stage, the
   ECO's lost patches, and threshold swaps on the detailed route
+- `run_l.rst <run_l.rst>`_ frozen outline, denser mesh, margins before
+  route and a two-round routed ECO; every class passes but signal slew
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

@@ -8,44 +8,42 @@ groups replay in order, one per cycle, once their fill returns. The 512-bit
 L2 fill bus passes through the block in two register stages on its own
 clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
 
-![Routed layout, run K](doc/layout.png)
+![Routed layout, run L](doc/layout.png)
 
-*Routed layout of run K (detailed route with threshold swaps), drawn by
-`scripts/route_picture.py` from its GDS: M2 to M7 in colour, the M8 and M9
-mesh in grey. Bundle buffer column on the west edge, replay queue rows
-north and south on the east side, fill bus running north to south west
-of them.*
+*Routed block of run L, drawn by `scripts/integration_picture.sh` from its
+final database and GDS: the twelve macros outlined and named, the pins on
+their edges by port group, the fill bus corridor between the fill pins,
+and the M2 to M7 routing drawn light.*
 
 ## Targets and results
 
-The block is **not signed off**. Run K was built by `make signoff RECORD=1`
-from a clean checkout, through every stage to the whole `signoff` run and
-the own checks. Its ECO database had lost the detailed router's patches,
-so its routing, DRC and LVS failed. Its routed database from before the
-ECO, with the threshold swap stage and the final stage run by hand, is the
-block that the figures below describe: setup, routing, DRC, LVS, clock
-slew and port skew pass, and hold, signal slew and the VSS drop miss
-their limits, each with a row in `signoff/pending`. The figures come from
-the runs named beside them (records in `runs/`).
+The block is **not signed off**. Run L was built by `make signoff RECORD=1`
+from a clean checkout at flow commit `1b1760d`, through every stage with
+nothing run by hand: synthesis, the frozen floorplan, grid, scan,
+placement, clock tree, global and detailed route, two rounds of routed
+ECO, threshold swaps, the final stage and GDS, then the whole `signoff`
+run and the own checks. Every sign-off class passes except signal slew,
+which stays open in `signoff/pending` with 48 pins over the limit. The
+figures come from run L's `signoff` run unless another source is named
+(records in `runs/`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +1.4 ps, routed and extracted, threshold swaps | run K, `signoff` |
-| Hold, FF | slack >= 0 | -10.3 ps on 56 endpoints (`wb_reg` inputs), no hold ECO | run K, `signoff` |
-| Signal slew, SS | <= 320 ps | 144 pins over, worst 361 ps | run K, `signoff` |
-| Clock pin slew, TT | <= 60 ps | 30.3 ps | run K, `signoff` |
-| Port registers near the mean clock arrival | within 55.6 ps | 35.7 ps (`core_clk`, SS), 17.0 ps (`l2_clk`) | run K, `signoff` |
-| Port buffers | one at each port | pass | run K, `signoff` |
-| Starting utilization | 50% | 50.0% at the floorplan | run K, `make checks` |
-| SLVT share | <= 25% of cells | 7.1% | run K, `make checks` |
-| Static IR drop, bump feed points | <= 2% per rail | 1.945% VDD, 2.012% VSS | run K, `signoff` |
+| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +5.8 ps, routed and extracted | run L, `signoff` |
+| Hold, FF | slack >= 0 | +4.8 ps | run L, `signoff` |
+| Signal slew | <= 320 ps | 48 pins over at FF, 30 at SS (worst 376 ps at SS, 395 ps at FF), the loads of two high-fanout repair buffers | run L, `signoff` |
+| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | clock pin slew 31.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.5 ps (`l2_clk`); port buffers pass | run L, `signoff` |
+| Starting utilization | 50% | 50.0% at the floorplan | run L, `make checks` |
+| Die area at RTL freeze | <= 33,000 um2 | 32,736.5 um2 (213.462 x 153.36 um, frozen) | run L, `signoff` and floorplan check |
+| SLVT share | <= 25% of cells | 7.4% (6,198 of 83,851 cells) | run L, `make checks` |
+| Static IR drop, bump feed points | <= 2% per rail | 1.551% VDD, 1.805% VSS | run L, `signoff` |
 | Fill wakeup to replayed group | <= 6 cycles | 3 cycles | testbench `replay_latency` |
 | Throughput | one group per cycle | 100 groups per 100 cycles | testbench `workload` |
-| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run K, `make checks` |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis | run K |
-| Testbench, coverage, mutants, gate simulation | pass | pass | run K, `signoff` |
-| DRC, LVS, equivalence | pass | pass | run K, `signoff` |
-| Sign-off | SIGNOFF PASS | not signed off: slack (hold), electrical (slew) and ir are open in `signoff/pending` | run K, `signoff --record` |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run L, `make checks` |
+| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis | run L |
+| Testbench, coverage, mutants, gate simulation | pass | pass (three mutant survivors, verification plan section 5) | run L, `signoff` |
+| DRC, LVS, routing, equivalence | pass | pass | run L, `signoff` |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL as run, because the hold and IR rows of `signoff/pending` had nothing left under them; with those rows removed only electrical (slew) stays open | run L, `signoff --record` |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates.
@@ -55,34 +53,48 @@ views, derated by 10%, and are estimates.
 Closed: the specification (`doc/`), the Murphi models of the replay rules,
 the full-size RTL, frozen at commit `49f9170` (block specification, section
 10), the self-checking testbench and reference model with coverage and
-mutants passing, the constraints for both modes, the flow from synthesis to
-a clean detailed route and a GDS, the scan chains ordered by clock leaf,
-the scan shift simulation through all eight chains of the routed netlist,
-the four-state reset simulation and the target checks. `make signoff`
-ran from a clean checkout through every stage, the whole `signoff` run
-and the own checks in run K, in 3 hours 40 minutes on eight threads. CI
-places without timing (`make place-quick`) and passed in 9 minutes 0
-seconds by `.ci/run` in a fresh clone at commit `6538d42`, with an empty
-HOME and the default thread counts, alone on a 15-core machine.
+mutants passing, the constraints for both modes, the outline frozen at
+RTL freeze, the flow from synthesis through a routed two-round ECO and
+threshold swaps to a GDS, the scan chains ordered by clock leaf, the scan
+shift simulation through all eight chains of the routed netlist, the
+four-state reset simulation and the target checks. `make signoff` ran
+from a clean checkout through every stage, the whole `signoff` run and
+the own checks in run L, in 5 hours 30 minutes on eight threads. CI places
+without timing (`make place-quick`) and passed 7 of 7 in 11 minutes 18
+seconds by `.ci/run` in a fresh clone at commit `2191b1b`, with an empty
+HOME and the default thread counts, beside a detailed routing job on a
+15-core machine.
 
 Open, with the cause in the run records:
 
-- The ECO database: run K's ECO extracted parasitics in the routing
-  session before it wrote `6_eco.odb`, which dropped the router's patches,
-  and routing, DRC and LVS failed on it. The ECO and the threshold swap
-  stage now extract in a session of their own (commit `0bed11f`), which
-  has not yet run in a whole detailed routing session. The signed-off
-  figures above come from the database before the ECO, through the swap
-  and final stages by hand.
-- Hold: -10.3 ps on 56 `wb_reg` input paths of that database, which has
-  none of the ECO's 128 hold buffers.
-- Signal slew: 144 pins over 320 ps at SS, which need buffers and a routed
-  ECO.
-- Static IR drop: 2.012% on VSS at the north-west bundle buffer macro,
-  about 60 um from the nearest VSS bump. Wider macro grid straps did not
-  lower it steadily (run K, section 7).
+- Signal slew: 48 pins over 320 ps in run L, all loads of two buffers
+  that the routed ECO inserted (70 and 87 loads). Repair sized them with
+  placement estimates for their nets, and their routed loads are larger.
+  The fix is a split of those nets on extracted parasitics, in the ECO.
+- Setup margin: each routed ECO round lost about 40 to 45 ps against its
+  own estimate (run L, section 6), because repair re-estimates every net
+  that it touches from placement. Setup closed at +5.8 ps only through
+  the threshold swap stage.
+- Congestion: 47.5% of gcells at 85% or more of capacity at global route,
+  mostly scoreboard update and decision logic between the queue rows, and
+  global route needs 15 extra iterations to remove overflow.
+- Clock tree: `core_clk` sinks spread over about 120 ps at SS, with the
+  ungated register tree behind three root delay buffers (run L, section 3).
+- The static drop is not yet split by segment against the mesh and lower
+  layer shares of the block specification, section 5.4, because the
+  sign-off run writes the voltages of cell and macro pins only.
+- The fill fences of the block specification, section 5.2, were not
+  built. The placer keeps both fill stages under the fill pins without
+  them.
 - Synthesis gives about 73,200 cells against the planned 50,000, because
   the scoreboard lookups for four candidate groups dominate.
+- Hand-off views: on run L's final database `make views` built the
+  netlists, the SPEF and Liberty of each corner, the SDC of both modes,
+  the port timing table (every port group within its budget, the least
+  margin 114 ps for `iss_` at SS) and the pin order, which agrees with the
+  specification's pin table. The LEF abstract stopped at its own check:
+  three pin windows of `fill_out_` pins on M5 hold another net's wire, so
+  the abstract must obstruct that metal before it can be handed over.
 - The weaknesses of the testbench are listed in the verification plan,
   section 5.
 
@@ -107,8 +119,10 @@ The project needs these installed tools:
 | `make test` | The landing checks that CI runs: lock, design, bench, coverage and mutants, the flow through a placement without timing (`make place-quick`), the early sign-off run, the floorplan check, the target checks, the scan shift and the reset simulation |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each saves a database under `build/flow/kallavesi_isu/` and reruns only when the content of its inputs changes. `make place-quick` places without timing into `3_2_place_quick.odb`, for CI |
-| `make cts`, `make groute`, `make route`, `make vt`, `make gds`, `make views` | Back-end stages and hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode); `make route` runs the detailed route and the timing ECO in one session, and `make vt` swaps cells on the last failing setup paths to a faster threshold |
+| `make cts`, `make groute`, `make route`, `make vt`, `make gds` | Back-end stages; `make route` runs the detailed route and the routed timing ECO (up to two rounds) in one session, and `make vt` swaps cells on the last failing setup paths to a faster threshold |
+| `make views` | Hand-off views from the final database into `build/flow/kallavesi_isu/views/`: GDS (after the target checks), LEF abstract read back in a fresh session, logical and physical netlists, SPEF and Liberty per corner, `port_timing.txt` against the port budgets, SDC per mode, and the pin order, held to the specification's pin table before it replaces `doc/pin_order.txt`. `make check-abstract ABSTRACT=file` reads back any abstract |
 | `make congestion` | Global route congestion picture |
+| `make -f scripts/analysis.mk` | Clock insertion by sink group, congestion hot-spot nets and slack by stage, from the flow's databases |
 | `make signoff` | The flow to GDS, the whole `signoff` run and the project's own checks (hours, outside CI) |
 | `make checks` | Scan shift simulation, four-state reset simulation and target checks |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
