@@ -278,7 +278,9 @@ instead of stopping; until then no LEF is handed over.
 ==========================
 
 - The segment split of the static drop (section 9).
-- A whole ``signoff`` run with the new pending list. The rows that left
-  it are those that run L passed.
+- A whole ``signoff`` run with the new pending list. ``signoff run
+  --only slack,electrical,ir`` on run L's final database with the new
+  list gave slack and ir PASS and electrical OPEN (SIGNOFF PARTIAL); the
+  other groups passed in the whole run of section 8.
 - The views' LEF read-back, which did not start because the abstract
   stopped first.
