@@ -58,11 +58,12 @@ set failing [expr {$setup_wns < 0 || $hold_wns < 0 || $slews > 0 || $caps > 0}]
 
 # Margins. In run K the ECO's repair reached +0.3 ps with the changed nets
 # estimated from placement, and read -32.2 ps once they were routed and
-# extracted; hold repair to 5 ps left -0.7 ps at sign-off, and 71 of 154
-# slew violations stayed. Repair therefore aims at 30 ps of setup, 15 ps of
-# hold and 15% below the slew and capacitance limits, and a second round
-# runs on the routed and extracted result if anything still fails.
-set eco_setup_margin 30
+# extracted; hold repair to 5 ps left -0.7 ps at sign-off. In run L each
+# round, aimed at 30 ps, read 40 to 45 ps less once routed (-14.7 and
+# -9.6 ps). Repair therefore aims at 50 ps of setup, 15 ps of hold and 15%
+# below the slew and capacitance limits, and a second round runs on the
+# routed and extracted result if anything still fails.
+set eco_setup_margin 50
 set eco_hold_margin  15
 set eco_slew_margin  15
 set eco_cap_margin   15
@@ -115,16 +116,122 @@ proc eco_message_nets {message} {
     return $nets
 }
 
-# One round: repair on the current parasitics, legalize the new and resized
-# cells only, reroute the nets whose pins changed, write the database and
-# read its extracted parasitics.
+# ============================================================================
+# Load split on extracted slew
+# ============================================================================
+
+# In run L, 48 load pins stayed over the slew limit after both rounds, all
+# on two nets: 70 loads 45 um from a BUFx16f and 87 loads of a BUFx24.
+# repair_design judged them on placement estimates and found nothing to
+# repair. Each net that has a pin over the limit on the extracted
+# parasitics, and at least split_min_loads loads, therefore gets its loads
+# split into groups of at most split_group_loads by bisection of their
+# bounding box, each group behind a buffer at its centre.
+set split_min_loads   8
+set split_group_loads 20
+set split_buffer      BUFx8_ASAP7_75t_L
+
+proc slew_violation_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match "*VIOLATED*" $line]} {
+            error "eco: slew report line not read: $line"
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "eco: [llength $pins] slew violations read from the report, [sta::max_slew_violation_count] counted"
+    }
+    return $pins
+}
+
+proc bisect_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [bisect_loads [lrange $loads 0 [expr {$half - 1}]] $size] \
+                   [bisect_loads [lrange $loads $half end] $size]]
+}
+
+proc eco_split_loads {round} {
+    global block split_min_loads split_group_loads split_buffer
+    set nets [dict create]
+    foreach name [slew_violation_pins] {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend loads [list [$iterm getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+            }
+        }
+        if {[llength $loads] < $split_min_loads || [llength [$net getBTerms]] > 0} {
+            puts "eco: round $round, net $name with [llength $loads] loads is left to repair_design"
+            continue
+        }
+        set groups [bisect_loads $loads $split_group_loads]
+        set index 0
+        foreach group $groups {
+            set pins {}
+            set sx 0.0
+            set sy 0.0
+            foreach load $group {
+                lappend pins [lindex $load 0]
+                set sx [expr {$sx + [lindex $load 1]}]
+                set sy [expr {$sy + [lindex $load 2]}]
+            }
+            set n [llength $group]
+            insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $pins] \
+                -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+                -buffer_name split_${round}_${count}_ -net_name split_${round}_${count}_
+            incr index
+            incr count
+        }
+        puts "eco: round $round, net $name: [llength $loads] loads split behind [llength $groups] buffers"
+    }
+    puts "eco: round $round, [dict size $nets] nets with slew violations, $count split buffers"
+}
+
+# One round: split loads on extracted slew, repair on the current
+# parasitics, legalize the new and resized cells only, reroute the nets
+# whose pins changed, write the database and read its extracted parasitics.
 proc eco_round {round} {
     global block reports eco_setup_margin eco_hold_margin eco_slew_margin eco_cap_margin
     set old_cells [placement_snapshot]
 
+    # The incremental global route sees every change made after its start.
     # Buffer removal and pin swaps would change nets without touching their
     # cells, so both are left out here.
     global_route -start_incremental
+    eco_split_loads $round
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $eco_hold_margin -verbose
