@@ -167,23 +167,31 @@ dict for {layer rectangles} [lindex [read_abstract $view_dir/$design.lef.metal $
     }
 }
 
-set hidden {}
+# Metal of another net inside a window stays obstructed, cut to the window,
+# so that a parent router keeps its spacing from it. In run L three fill_out_
+# pins had a signal wire of the core on M5 within their windows. The
+# read-back below fails if such metal comes within spacing of a pin.
+set foreign [dict create]
 foreach window $windows {
     lassign $window name layer box
     if {![dict exists $metal $layer]} {
         continue
     }
+    lassign $box wx0 wy0 wx1 wy1
     foreach shape [dict get $metal $layer] {
         lassign $shape owner rectangle
         if {$owner ne $name && [overlaps $rectangle $box]} {
-            lappend hidden "$name on $layer"
-            break
+            lassign $rectangle x0 y0 x1 y1
+            dict lappend foreign $layer [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] \
+                                              [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
         }
     }
 }
-if {[llength $hidden]} {
-    error "views: [llength $hidden] pin windows hold metal of another net: [join [lrange $hidden 0 4] {, }]"
+set kept 0
+dict for {layer rectangles} $foreign {
+    incr kept [llength $rectangles]
 }
+puts "views: $kept shapes of other nets inside pin windows stay obstructed"
 
 # The core stays one rectangle on every layer but M9, and the margins of the
 # die around it take the windows of the edge pins.
@@ -204,6 +212,9 @@ foreach name $obstructed {
         set rectangles $start
         foreach window [lsearch -all -inline -index 1 $windows $name] {
             set rectangles [subtract $rectangles [lindex $window 2]]
+        }
+        if {[dict exists $foreign $name]} {
+            lappend rectangles {*}[lsort -unique [dict get $foreign $name]]
         }
     }
     foreach rectangle $rectangles {
