@@ -34,8 +34,10 @@ and failed, as listed below. The bad inputs were scratch copies under
                              middle of a pin                              check_abstract``, make exits 2
    LEF abstract read-back    The tool's own ``-bloat_occupied_layers``    ``FAIL clearance 2191 pins under an obstruction``
                              abstract, which buries the pins
-   LEF abstract, windows     A VSS strip 0.036 um from ``bnd_data[0]``    ``1 pin windows hold metal of another net:
-                             in the abstract's pin window                 bnd_data[0] on M6``; the stage stops
+   LEF abstract, windows     A VSS strip on M6 0.010 um from              The strip stays obstructed in the window; read-back
+                             ``bnd_data[0]``, inside its pin window, on   ``FAIL clearance 1 pins under an obstruction:
+                             run L's final database                       bnd_data[0]`` and ``FAIL pin access detailed
+                                                                          router: DRT-0073``, exit 1
    Port timing table         Fast model missing                           ``FAIL port_timing``, exit 1, no table written
    Port timing table         Fast model with the ``sts_`` arcs deleted    ``FAIL port_timing: fast: sts_ out has no
                                                                           clock-to-output arc to core_clk``, exit 1
@@ -43,10 +45,17 @@ and failed, as listed below. The bad inputs were scratch copies under
                                                                           exit 1
    Pin order check           Pin order of a placed test database against  Seven disagreements (spans and pitches of the
                              the pin table on the planning outline        planning outline); the file is not replaced
+   IR split                  An empty folder in place of the sign-off     Four ``FAIL`` lines, one for each rail and solve,
+                             run's ir folder                              exit 1
    Threshold swap stage      Swap table that maps x1 cells to x2 of the   ``vt_eco: _068729_ changed from INVx1_ASAP7_75t_R
                              same threshold, on run K's ``6_eco.odb``     to INVx2_ASAP7_75t_R, not a threshold twin``; the
                                                                           stage stops before it writes its database
    ========================= ============================================ ====================================================
+
+The same strip 0.036 um from the pin, more than the M6 spacing, stays
+obstructed and passes both read-back checks, since a parent still reaches
+the pin past it. Before commit ``a8d47ea`` the abstract stage stopped on
+any metal of another net inside a window.
 
 The Murphi models were checked the same way on edited copies (block
 specification, section 9). Three such edits were not caught, and the

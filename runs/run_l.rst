@@ -277,10 +277,50 @@ instead of stopping; until then no LEF is handed over.
 12. Not run or not checked
 ==========================
 
-- The segment split of the static drop (section 9).
+- The segment split of the static drop (section 9), measured later on
+  run L's data (section 13).
 - A whole ``signoff`` run with the new pending list. ``signoff run
   --only slack,electrical,ir`` on run L's final database with the new
   list gave slack and ir PASS and electrical OPEN (SIGNOFF PARTIAL); the
   other groups passed in the whole run of section 8.
 - The views' LEF read-back, which did not start because the abstract
-  stopped first.
+  stopped first; built and read back later (section 13).
+
+13. Later runs on run L's data
+==============================
+
+These ran after run L, at commit ``a8d47ea`` and the commit that adds
+``scripts/ir_split.py``, on run L's final database and sign-off folder.
+
+**Static drop by segment.** ``make -f scripts/analysis.mk ir-split``
+solves each rail twice in OpenROAD's grid analysis, with the database,
+resistances, feed points and instance powers that the ir check used: once
+as built, and once with M8, V8 and M9 made ideal. The first gave the
+figures of the ir check (1.551% VDD, 1.805% VSS). The second is the drop
+of M7 and below, and the difference is what the mesh adds:
+
+.. code-block:: text
+
+         VDD whole drop 1.551% (10.86 mV) at hold15808/VDD at (202.6350, 125.0100)
+   PASS  VDD lower 0.728% (share 1.2%), with an ideal mesh, at clkbuf_2_1__f_u_history.g_stage\[4\].gclk/VDD at (133.6500, 124.4700)
+   FAIL  VDD mesh  0.823% (share 0.8%), whole drop less the drop with an ideal mesh
+         VSS whole drop 1.805% (12.64 mV) at u_bundle_buffer.g_slice\[3\].u_sram.u_macro/VSS at (5.2600, 133.3440)
+   PASS  VSS lower 0.745% (share 1.2%), with an ideal mesh, at clkbuf_2_0__f_u_history.g_stage\[4\].gclk/VSS at (128.7900, 124.7400)
+   FAIL  VSS mesh  1.060% (share 0.8%), whole drop less the drop with an ideal mesh
+
+The mesh overruns its 0.8% share on both rails, and the lower layers use
+about 0.75% of their 1.2%. The mesh is already at the densest that M8 and
+M9 allow: 2.0 um straps, the widest, 0.2 um apart, so the two rails cover
+91% of each layer. What is left is the distance from the worst pins to
+the nearest bump of their rail on the assumed 50 um bump map (the VSS
+worst is the north-west bundle buffer macro at x = 5 um) across M9 at
+0.401 ohm a square. The block cannot lower the mesh share further
+without more feed points, which the bump map of the block specification,
+section 5.4, does not give. The whole drop stays within the 2% limit on
+both rails.
+
+**LEF abstract.** With other nets' metal inside a pin window kept as an
+obstruction, ``make views`` built the abstract from run L's final
+database (3 shapes kept, 2,233 windows on 5 layers), and its read-back
+in a fresh session passed all eight verdicts, among them clearance and
+pin access for all 2,189 signal pins from a parent.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# analysis.mk  Clock, congestion and stage slack reports
+# analysis.mk  Clock, congestion, stage slack and IR split reports
 # ----------------------------------------------------------------------------
 
 # make -f scripts/analysis.mk TARGET, with FLOW_DIR and PLATFORM_COPY set to
@@ -20,7 +20,7 @@ run_analysis = mkdir -p $(ANALYSIS_DIR)/logs && \
                  $(STAGE_ENV) ANALYSIS_DIR=$(ANALYSIS_DIR) $(1) openroad -no_init -no_splash \
                  -threads $(ANALYSIS_THREADS) $(2)
 
-.PHONY: analysis clock-report congestion-nets stage-slack
+.PHONY: analysis clock-report congestion-nets stage-slack ir-split
 
 analysis: clock-report congestion-nets stage-slack
 
@@ -43,3 +43,10 @@ congestion-nets:
 stage-slack:
 	$(call run_analysis,SLACK_THREADS=$(ANALYSIS_THREADS), \
 	    -exit -log $(ANALYSIS_DIR)/logs/stage_slack.log scripts/stage_slack.tcl)
+
+# Static drop by segment, from the sign-off run's ir folder (SIGNOFF_DIR)
+SIGNOFF_DIR ?= $(ISU_ROOT)/build/signoff/kallavesi_isu
+
+ir-split:
+	set -o pipefail; python3 scripts/ir_split.py $(SIGNOFF_DIR)/ir $(ANALYSIS_DIR)/ir_split \
+	    | tee $(ANALYSIS_DIR)/ir_split.txt
