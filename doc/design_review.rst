@@ -20,10 +20,10 @@ reason given. A row stays open while its run has not been made.
 Status is as of the commit that carries this file. At that commit the
 twelve testbench runs and 240 seeded runs pass, both models pass within
 the limits stated in the block specification, section 9, and the
-four-state reset simulation passes. Run L was built from a clean checkout
+four-state reset simulation passes. Run M was built from a clean checkout
 by ``make signoff`` through every stage, its routed ECO included, and
-signed off in both modes. The budget rows below take their status from
-run L.
+ended in SIGNOFF PASS in both modes. The budget rows below take their
+status from run M.
 
 1. Plan review
 ==============
@@ -226,8 +226,8 @@ The findings on area, pins, timing and power are listed below.
      - Narrower bundle column and east strip, with the history and queue
        logic beside the macro rows, for about 45% locally (block
        specification, section 5.2).
-     - Placement and global route of run L (congestion by net type,
-       record L, section 4)
+     - Placement and global route of runs L and M (congestion by net
+       type, record L, section 4); routing of run M
      - partial, the block routes with no overflow and no router violation,
        but 47.5% of gcells are at 85% or more of capacity, mostly
        scoreboard update and decision logic in the band between the queue
@@ -240,10 +240,11 @@ The findings on area, pins, timing and power are listed below.
        the decision cycle only corrects them by compares (block
        specification, sections 2.2 and 2.3).
      - Slack by stage of run L (record L, section 2); ``signoff`` timing
-       of run L
-     - passing, +5.8 ps at SS in run L after detailed route, the routed ECO
-       and threshold swaps; the decision loop loses about 45 ps from
-       global route to routed parasitics
+       of run M
+     - passing, +0.06 ps at SS in run M after detailed route and one
+       routed ECO round, with no margin left; the decision loop loses
+       about 45 ps from global route to routed parasitics, and each ECO
+       round 40 to 50 ps against its estimate
    * - B4
      - Using the tracker match in the decision cycle adds about 325 ps to
        the loop.
@@ -251,9 +252,9 @@ The findings on area, pins, timing and power are listed below.
      - The match is registered first, for a latency of 3 cycles with the
        entry read ahead and 5 without (block specification, sections 2.3
        and 7, and interface, section 4.6).
-     - ``replay_latency`` (3 cycles); ``signoff`` timing of run L
-     - passing, the latency is 3 cycles and setup passes at +5.8 ps in
-       run L
+     - ``replay_latency`` (3 cycles); ``signoff`` timing of run M
+     - passing, the latency is 3 cycles and setup passes at +0.06 ps in
+       run M
    * - B5
      - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
        the stock style.
@@ -261,15 +262,17 @@ The findings on area, pins, timing and power are listed below.
      - M5 straps over every macro, full-width M8 and M9 straps over the
        rows, feed points spread under the bumps, and the 2% shared between
        the mesh and the lower layers (block specification, section 5.4).
-     - ``signoff`` ir check on the routed block of run L
-     - passing, 1.551% on VDD and 1.805% on VSS in run L with the mesh at a
-       4.4 um pitch; the split between the mesh and the lower layers is
-       not measured, since the sign-off run gives pin voltages only
+     - ``signoff`` ir check on the routed block of run M; IR split of
+       run M (record M, section 5)
+     - partial, 1.551% on VDD and 1.805% on VSS in run M with the mesh at a
+       4.4 um pitch; the lower layers take 0.729% and 0.746% of their
+       1.2% share, but the mesh adds 0.822% and 1.059% against its 0.8%,
+       at the densest mesh that M8 and M9 allow
    * - B6
      - The cell estimate left out about 7,700 hold and scan buffers.
      - minor
      - Included in the estimate (block specification, section 1).
-     - Synthesis and stage cell counts of run L
+     - Synthesis and stage cell counts of runs L and M
      - partial, the frozen synthesis gives 73,196 cells against the 52,000
        estimate, and the specification now states the measured count
        (sections 1 and 5.1)
@@ -279,7 +282,8 @@ The findings on area, pins, timing and power are listed below.
      - minor
      - Each SRAM clock pin gets its own buffer on the nearest branch before
        skew and hold repair (block specification, section 4.4).
-     - Clock report by sink group of run L (record L, section 3)
+     - Clock report by sink group of run L (record L, section 3); the
+       tree of run M is the same
      - passing, the SRAM clock pins arrive 20 to 60 ps before the register
        mean of 367.5 ps at SS on the built tree, and the block routes
        clean

@@ -48,7 +48,7 @@ Each clock must be supplied at the block's own clock pin, and the fill
 ports are timed against ``l2_clk`` at that pin. The SoC clock tree should
 balance the block's clock pins against the insertion delay below, because
 the port budgets count from the mean clock arrival at the block's port
-registers. The figures are from the sign-off of run L, with extracted
+registers. The figures are from the sign-off of run M, with extracted
 parasitics.
 
 .. table:: Mean clock arrival at the port registers and their spread
@@ -58,15 +58,15 @@ parasitics.
                                               from the mean (ps)    (ps)
    ============ ======== ==================== ===================== ==========
    ``core_clk`` SS       351.5                33.7                  55.6
-   ``core_clk`` TT       262.8                27.7                  55.6
-   ``core_clk`` FF       213.2                27.5                  55.6
-   ``l2_clk``   SS       246.9                18.5                  111.1
-   ``l2_clk``   TT       178.7                13.5                  111.1
-   ``l2_clk``   FF       141.5                11.0                  111.1
+   ``core_clk`` TT       262.8                27.6                  55.6
+   ``core_clk`` FF       213.2                27.2                  55.6
+   ``l2_clk``   SS       247.0                18.4                  111.1
+   ``l2_clk``   TT       178.7                13.4                  111.1
+   ``l2_clk``   FF       141.5                10.9                  111.1
    ============ ======== ==================== ===================== ==========
 
 Inside the block ``core_clk`` reaches its sinks between 270 and 496 ps
-at SS on the platform's clock wire model (run L's target check), the
+at SS on the platform's clock wire model (run M's target check), the
 SRAM clock pins first and the ungated registers last.
 
 2.2 Resets
@@ -89,9 +89,9 @@ In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to
 3. Port timing budgets
 ======================
 
-The budgets below are the specification's limits. In run L every port
-group meets them at every corner, the least margin 114 ps for ``iss_`` at
-SS, in the port timing table that ``make views`` writes beside the
+The budgets below are the specification's limits. In run M every port
+group meets them at every corner, the least margin 115.7 ps for ``iss_``
+at SS, in the port timing table that ``make views`` writes beside the
 Liberty models. An input budget is the
 latest arrival at the pin, counted from the mean clock arrival at the
 block's registers. An output budget is the time that the logic outside
@@ -161,7 +161,7 @@ SoC grid joins it only at the M9 supply pins.
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chain 7 holds the ``l2_clk`` flops and chains 0 to 6 the ``core_clk``
-flops. No chain crosses a clock domain. In run L chains 0 to 6 hold 1,398
+flops. No chain crosses a clock domain. In run M chains 0 to 6 hold 1,398
 flops each and chain 7 holds 1,058, ordered by clock leaf. The scan shift
 simulation of the routed netlist shifts a pattern through every chain.
 
@@ -183,8 +183,10 @@ and the package up to those pins adds to it, so the chip's total budget
 must be shared out between the levels with the block's 2% as its own
 share. The IR analysis takes 4 mW for each ``fakeram_256x64`` and 2 mW for
 each ``fakeregfile_64x64`` on top of their Liberty power. On the sign-off
-workload of run L the block draws 112.5 mW at TT, and its static drop is
-1.551% on VDD and 1.805% on VSS. The 44 M9 pins lie under the 12 bumps of
+workload of run M the block draws 112.5 mW at TT, and its static drop is
+1.551% on VDD and 1.805% on VSS. Of that, the layers below M8 take 0.729%
+and 0.746%, and the M8 and M9 mesh adds 0.822% and 1.059% (IR split of
+run M, block specification, section 5.4). The 44 M9 pins lie under the 12 bumps of
 the assumed map, 16 um bumps on a 50 um grid from (25, 25) um with VDD
 and VSS alternating.
 
@@ -223,9 +225,11 @@ and VSS alternating.
                                              place, also in ``doc/pin_order.txt``
    ========== ============================== =======================================
 
-In run L every view but the LEF abstract was built. The abstract stopped
-at its own check, because another net's M5 wire lies inside the windows
-of three ``fill_out_`` pins, and it is not yet delivered.
+From run M's final database ``make views`` built every view above. The
+abstract keeps another net's metal inside a pin window obstructed (three
+M5 shapes beside ``fill_out_`` pins), and its read-back in a fresh
+session passed outline, pins, obstructions, clearance and pin access for
+all 2,189 signal pins from a parent.
 
 The Liberty models are written from the functional constraints without
 their driving cells, because OpenROAD's model writer adds the clock port's

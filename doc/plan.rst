@@ -527,8 +527,8 @@ crosses the high-resistance M1 and M2 rails and the M4 macro rails. The
 sign-off run measures the total. The split is measured by
 ``make -f scripts/analysis.mk ir-split``, which solves each rail again
 with the mesh made ideal: that drop is the lower layers' share, and the
-rest of the total is the mesh's. In run L the lower layers took 0.728%
-(VDD) and 0.745% (VSS), and the mesh 0.823% and 1.060%, over its share
+rest of the total is the mesh's. In run M the lower layers took 0.729%
+(VDD) and 0.746% (VSS), and the mesh 0.822% and 1.059%, over its share
 on both rails. The mesh is already at the densest that M8 and M9 allow,
 so its share is set by the distance from the worst pins to the nearest
 bump of their rail. Only more feed points would lower it; the total stays

@@ -35,6 +35,9 @@ database. A dash marks a figure the run did not reach.
    L     Clean checkout, GDS,    73,196     +5.8      0       +4.8     0        0     18,159
          whole sign-off; two
          ECO rounds, swaps
+   M     Clean checkout, GDS,    73,196     +0.06     0       +4.4     0        0     18,154
+         SIGNOFF PASS; load
+         split in one ECO round
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -56,4 +59,6 @@ The records are:
   ECO's lost patches, and threshold swaps on the detailed route
 - `run_l.rst <run_l.rst>`_ frozen outline, denser mesh, margins before
   route and a two-round routed ECO; every class passes but signal slew
+- `run_m.rst <run_m.rst>`_ load split on extracted slew in the routed
+  ECO; ``make signoff`` from a clean checkout to SIGNOFF PASS
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs
