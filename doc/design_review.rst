@@ -18,12 +18,12 @@ and partial when they pass but part of the case is not shown, with the
 reason given. A row stays open while its run has not been made.
 
 Status is as of the commit that carries this file. At that commit the
-twelve testbench runs and 240 seeded runs pass, both models pass within
-the limits stated in the block specification, section 9, and the
-four-state reset simulation passes. Run M was built from a clean checkout
-by ``make signoff`` through every stage, its routed ECO included, and
-ended in SIGNOFF PASS in both modes. The budget rows below take their
-status from run M.
+twelve testbench runs and 240 seeded runs pass, both models pass within the
+limits stated in the block specification, section 9, and the four-state
+reset simulation passes. Run R, the release run of 1.0 at commit
+``cd63201``, was built from a clean checkout by ``make signoff`` through
+every stage, its routed ECO included, and ended in SIGNOFF PASS in both
+modes. The budget rows below take their status from run R.
 
 1. Plan review
 ==============
@@ -227,7 +227,7 @@ The findings on area, pins, timing and power are listed below.
        logic beside the macro rows, for about 45% locally (block
        specification, section 5.2).
      - Placement and global route of runs L and M (congestion by net
-       type, record L, section 4); routing of run M
+       type, record L, section 4); routing of run R
      - partial, the block routes with no overflow and no router violation,
        but 47.5% of gcells are at 85% or more of capacity, mostly
        scoreboard update and decision logic in the band between the queue
@@ -240,8 +240,8 @@ The findings on area, pins, timing and power are listed below.
        the decision cycle only corrects them by compares (block
        specification, sections 2.2 and 2.3).
      - Slack by stage of run L (record L, section 2); ``signoff`` timing
-       of run M
-     - passing, +0.06 ps at SS in run M after detailed route and one
+       of run R
+     - passing, +0.06 ps at SS in run R after detailed route and one
        routed ECO round, with no margin left; the decision loop loses
        about 45 ps from global route to routed parasitics, and each ECO
        round 40 to 50 ps against its estimate
@@ -252,9 +252,9 @@ The findings on area, pins, timing and power are listed below.
      - The match is registered first, for a latency of 3 cycles with the
        entry read ahead and 5 without (block specification, sections 2.3
        and 7, and interface, section 4.6).
-     - ``replay_latency`` (3 cycles); ``signoff`` timing of run M
+     - ``replay_latency`` (3 cycles); ``signoff`` timing of run R
      - passing, the latency is 3 cycles and setup passes at +0.06 ps in
-       run M
+       run R
    * - B5
      - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
        the stock style.
@@ -262,9 +262,9 @@ The findings on area, pins, timing and power are listed below.
      - M5 straps over every macro, full-width M8 and M9 straps over the
        rows, feed points spread under the bumps, and the 2% shared between
        the mesh and the lower layers (block specification, section 5.4).
-     - ``signoff`` ir check on the routed block of run M; IR split of
-       run M (record M, section 5)
-     - partial, 1.551% on VDD and 1.805% on VSS in run M with the mesh at a
+     - ``signoff`` ir check on the routed block of run R; IR split of
+       run R (record R, section 4)
+     - partial, 1.551% on VDD and 1.805% on VSS in run R with the mesh at a
        4.4 um pitch; the lower layers take 0.729% and 0.746% of their
        1.2% share, but the mesh adds 0.822% and 1.059% against its 0.8%,
        at the densest mesh that M8 and M9 allow
@@ -283,7 +283,7 @@ The findings on area, pins, timing and power are listed below.
      - Each SRAM clock pin gets its own buffer on the nearest branch before
        skew and hold repair (block specification, section 4.4).
      - Clock report by sink group of run L (record L, section 3); the
-       tree of run M is the same
+       tree of run R is the same
      - passing, the SRAM clock pins arrive 20 to 60 ps before the register
        mean of 367.5 ps at SS on the built tree, and the block routes
        clean

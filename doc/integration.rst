@@ -48,7 +48,7 @@ Each clock must be supplied at the block's own clock pin, and the fill
 ports are timed against ``l2_clk`` at that pin. The SoC clock tree should
 balance the block's clock pins against the insertion delay below, because
 the port budgets count from the mean clock arrival at the block's port
-registers. The figures are from the sign-off of run M, with extracted
+registers. The figures are from the sign-off of run R, with extracted
 parasitics.
 
 .. table:: Mean clock arrival at the port registers and their spread
@@ -66,8 +66,15 @@ parasitics.
    ============ ======== ==================== ===================== ==========
 
 Inside the block ``core_clk`` reaches its sinks between 270 and 496 ps
-at SS on the platform's clock wire model (run M's target check), the
+at SS on the platform's clock wire model (run R's target check), the
 SRAM clock pins first and the ungated registers last.
+
+Hold inside the block has +4.4 ps at FF in its own sign-off (run R), with
+each clock pin driven by ``BUFx4_ASAP7_75t_R``. The parent should time
+the block through its Liberty models. A parent that reads the block flat,
+with its netlist and SPEF, drives the clock pins from its own tree, and
+internal hold can then read a few picoseconds worse than in the block's
+sign-off, so its flat hold check must include the block's internal paths.
 
 2.2 Resets
 ----------
@@ -89,7 +96,7 @@ In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to
 3. Port timing budgets
 ======================
 
-The budgets below are the specification's limits. In run M every port
+The budgets below are the specification's limits. In run R every port
 group meets them at every corner, the least margin 115.7 ps for ``iss_``
 at SS, in the port timing table that ``make views`` writes beside the
 Liberty models. An input budget is the
@@ -161,7 +168,7 @@ SoC grid joins it only at the M9 supply pins.
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chain 7 holds the ``l2_clk`` flops and chains 0 to 6 the ``core_clk``
-flops. No chain crosses a clock domain. In run M chains 0 to 6 hold 1,398
+flops. No chain crosses a clock domain. In run R chains 0 to 6 hold 1,398
 flops each and chain 7 holds 1,058, ordered by clock leaf. The scan shift
 simulation of the routed netlist shifts a pattern through every chain.
 
@@ -183,10 +190,10 @@ and the package up to those pins adds to it, so the chip's total budget
 must be shared out between the levels with the block's 2% as its own
 share. The IR analysis takes 4 mW for each ``fakeram_256x64`` and 2 mW for
 each ``fakeregfile_64x64`` on top of their Liberty power. On the sign-off
-workload of run M the block draws 112.5 mW at TT, and its static drop is
+workload of run R the block draws 112.5 mW at TT, and its static drop is
 1.551% on VDD and 1.805% on VSS. Of that, the layers below M8 take 0.729%
 and 0.746%, and the M8 and M9 mesh adds 0.822% and 1.059% (IR split of
-run M, block specification, section 5.4). The 44 M9 pins lie under the 12 bumps of
+run R, block specification, section 5.4). The 44 M9 pins lie under the 12 bumps of
 the assumed map, 16 um bumps on a 50 um grid from (25, 25) um with VDD
 and VSS alternating.
 
@@ -225,7 +232,7 @@ and VSS alternating.
                                              place, also in ``doc/pin_order.txt``
    ========== ============================== =======================================
 
-From run M's final database ``make views`` built every view above. The
+From run R's final database ``make views`` built every view above. The
 abstract keeps another net's metal inside a pin window obstructed (three
 M5 shapes beside ``fill_out_`` pins), and its read-back in a fresh
 session passed outline, pins, obstructions, clearance and pin access for

@@ -527,7 +527,7 @@ crosses the high-resistance M1 and M2 rails and the M4 macro rails. The
 sign-off run measures the total. The split is measured by
 ``make -f scripts/analysis.mk ir-split``, which solves each rail again
 with the mesh made ideal: that drop is the lower layers' share, and the
-rest of the total is the mesh's. In run M the lower layers took 0.729%
+rest of the total is the mesh's. In run R the lower layers took 0.729%
 (VDD) and 0.746% (VSS), and the mesh 0.822% and 1.059%, over its share
 on both rails. The mesh is already at the densest that M8 and M9 allow,
 so its share is set by the distance from the worst pins to the nearest

@@ -52,7 +52,7 @@ decided two cycles after the wakeup is sampled.
 
 The latency measured by the testbench in run ``replay_latency`` (seed 2,
 figure ``replay_latency_cycles``) is 3 cycles over 37 replays, in the
-whole sign-off of run M. An entry that is not yet read ahead takes at most 5 cycles without
+whole sign-off of run R. An entry that is not yet read ahead takes at most 5 cycles without
 contention. With the read-ahead the queue replays one group per cycle.
 
 4. Timing of the macros
@@ -68,7 +68,7 @@ twelve take 6,554.2 um2, 20.5% of the core.
 ===================
 
 The withdrawn shapes are removed from the run-time copy of the kit, so an
-instance of either stops synthesis. The target check of run M found
+instance of either stops synthesis. The target check of run R found
 neither ``fakeram7_256x256`` nor ``fakeram_256x128`` in the synthesized
 netlist, the final netlist or the final GDS.
 

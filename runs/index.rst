@@ -38,6 +38,9 @@ database. A dash marks a figure the run did not reach.
    M     Clean checkout, GDS,    73,196     +0.06     0       +4.4     0        0     18,154
          SIGNOFF PASS; load
          split in one ECO round
+   R     Release 1.0: clean      73,196     +0.06     0       +4.4     0        0     18,154
+         checkout, SIGNOFF PASS,
+         release bars, views
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -61,4 +64,6 @@ The records are:
   route and a two-round routed ECO; every class passes but signal slew
 - `run_m.rst <run_m.rst>`_ load split on extracted slew in the routed
   ECO; ``make signoff`` from a clean checkout to SIGNOFF PASS
+- `run_r.rst <run_r.rst>`_ release 1.0 at commit ``cd63201``: ``make
+  signoff``, the release bars and the hand-off views
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

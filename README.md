@@ -8,42 +8,42 @@ groups replay in order, one per cycle, once their fill returns. The 512-bit
 L2 fill bus passes through the block in two register stages on its own
 clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
 
-![Routed layout, run M](doc/layout.png)
+![Routed layout, run R](doc/layout.png)
 
-*Routed block of run M, drawn by `scripts/integration_picture.sh` from its
+*Routed block of run R, drawn by `scripts/integration_picture.sh` from its
 final database and GDS: the twelve macros outlined and named, the pins on
 their edges by port group, the fill bus corridor between the fill pins,
 and the M2 to M7 routing drawn light.*
 
 ## Targets and results
 
-The block is **signed off**: run M, `make signoff RECORD=1` from a clean
-checkout with an empty build folder at commit `a8d47ea`, ran every stage
-with nothing by hand (synthesis, the frozen floorplan, grid, scan,
-placement, clock tree, global and detailed route, the routed ECO,
+The block is **signed off** and released as 1.0 (section below). Its
+figures come from run R, the release run: `make signoff RECORD=1` from a
+clean checkout with an empty build folder at commit `cd63201`, which ran
+every stage with nothing by hand (synthesis, the frozen floorplan, grid,
+scan, placement, clock tree, global and detailed route, the routed ECO,
 threshold swaps, the final stage and GDS) and ended in `SIGNOFF PASS` for
-`kallavesi_isu`, with `signoff/pending` empty and every own check
-passing. The figures below come from run M at commit `a8d47ea` unless
-another source is named (record in `runs/run_m.rst`).
+`kallavesi_isu`, with `signoff/pending` empty and every own check passing
+(record in `runs/run_r.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +0.06 ps, routed and extracted (no margin) | run M, `signoff` |
-| Hold, FF | slack >= 0 | +4.4 ps | run M, `signoff` |
-| Signal slew | <= 320 ps | none over; worst 312.2 ps at SS | run M, `signoff` |
-| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass | run M, `signoff` |
-| Starting utilization | 50% | 50.0% at the floorplan | run M, `make checks` |
-| Die area at RTL freeze | <= 33,000 um2 | 32,736.5 um2 (213.462 x 153.36 um, frozen) | run M, `signoff` and floorplan check |
-| SLVT share | <= 25% of cells | 7.5% (6,262 of 83,788 cells) | run M, `make checks` |
-| Static IR drop, bump feed points | <= 2% per rail | 1.551% VDD, 1.805% VSS | run M, `signoff` |
-| IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746% | run M, `make -f scripts/analysis.mk ir-split` at `517021c` |
-| Fill wakeup to replayed group | <= 6 cycles | 3 cycles over 37 replays | run M, testbench `replay_latency`, seed 2 |
-| Throughput | one group per cycle | 100 groups per 100 cycles | run M, testbench `workload` |
-| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run M, `make checks` |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis, 83,788 placed at the end | run M |
-| Testbench, coverage, mutants, gate simulation | pass | pass (three mutant survivors, verification plan section 5) | run M, `signoff` |
-| DRC, LVS, routing, equivalence | pass | pass | run M, `signoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run M, `signoff --record` |
+| Setup, SS 0.63 V 100 C, 900 MHz | slack >= 0 | +0.06 ps, routed and extracted (no margin) | run R, `signoff` |
+| Hold, FF | slack >= 0 | +4.4 ps | run R, `signoff` |
+| Signal slew | <= 320 ps | none over; worst 312.2 ps at SS | run R, `signoff` |
+| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass | run R, `signoff` |
+| Starting utilization | 50% | 50.0% at the floorplan | run R, `make checks` |
+| Die area at RTL freeze | <= 33,000 um2 | 32,736.5 um2 (213.462 x 153.36 um, frozen) | run R, `signoff` and floorplan check |
+| SLVT share | <= 25% of cells | 7.5% (6,262 of 83,788 cells) | run R, `make checks` |
+| Static IR drop, bump feed points | <= 2% per rail | 1.551% VDD, 1.805% VSS | run R, `signoff` |
+| IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746% | run R, `make -f scripts/analysis.mk ir-split` at `517021c` |
+| Fill wakeup to replayed group | <= 6 cycles | 3 cycles over 37 replays | run R, testbench `replay_latency`, seed 2 |
+| Throughput | one group per cycle | 100 groups per 100 cycles | run R, testbench `workload` |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS | run R, `make checks` |
+| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis, 83,788 placed at the end | run R |
+| Testbench, coverage, mutants, gate simulation | pass | pass (three mutant survivors, verification plan section 5) | run R, `signoff` |
+| DRC, LVS, routing, equivalence | pass | pass | run R, `signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run R, `signoff --record` |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates.
@@ -57,53 +57,66 @@ mutants passing, the constraints for both modes, the outline frozen at
 RTL freeze, the flow from synthesis through a routed ECO with a load
 split on extracted slew and threshold swaps to a GDS, the scan chains
 ordered by clock leaf, the scan shift simulation through all eight chains
-of the routed netlist, the four-state reset simulation and the target
-checks. `make signoff` ran from a clean checkout to `SIGNOFF PASS` in run
-M, in 4 hours 42 minutes on eight threads. CI places without timing
-(`make place-quick`) and passed 7 of 7 in 12 minutes by `.ci/run` in a
-fresh clone at commit `a8d47ea`, with an empty HOME and the default thread
-counts, beside run M on a 15-core machine.
+of the routed netlist, the four-state reset simulation, the target
+checks and the hand-off views. CI places without timing
+(`make place-quick`).
 
-Open, with the cause in the run records:
+`signoff` is the project's sign-off command and is needed to build and
+judge the block. Its own checks are not repeated by the project's scripts.
 
-- Release 1.0 is not yet made: it needs `make signoff` from a clean
-  checkout at the release commit itself, then `signoff run
-  signoff/kallavesi_isu.toml --release`. Run M is at `a8d47ea`, before the
-  documents of this state.
-- Setup margin: +0.06 ps. Each routed ECO round lost 40 to 50 ps against
-  its own estimate (runs L and M), because repair re-estimates every net
-  that it touches from placement; the threshold swap stage had nothing
-  left to do in run M.
+## Release 1.0
+
+Release 1.0 is commit `cd63201`. At that commit, in fresh clones:
+
+- run R, `make signoff RECORD=1 NUM_CORES=8 THREADS=8` with an empty build
+  folder, ended in `SIGNOFF PASS` in 4 h 29 min on eight threads.
+- `signoff run signoff/kallavesi_isu.toml --release` on run R's build
+  then passed every release bar, the record of 17 figures against run R's
+  row of `runs/signoff.csv` included.
+- `make views` built every hand-off view from run R's final database, the
+  LEF abstract read back in a fresh session with pin access from a parent
+  for all 2,189 signal pins, and every port group within its budget at
+  every corner (least margin 115.7 ps, `iss_` at SS).
+- `.ci/run` passed 7 of 7 in 616 s with an empty HOME.
+
+The commits after `cd63201` hold run R's record, its row of
+`runs/signoff.csv` and the documents brought to it. The figures of this
+README were compared line by line with run R (record R, section 5).
+
+`make signoff` rebuilds the block and judges it from the checkout and the
+installed tools listed below, and `make views` then builds the hand-off
+views from its final database. Neither needs anything outside the
+checkout but those tools and the ASAP7 platform of OpenROAD-flow-scripts.
+
+These items stay open at 1.0, each with its cause in the run records:
+
+- Setup margin: +0.06 ps at SS. Each routed ECO round loses 40 to 50 ps
+  against its own estimate (runs L, M and R), because repair re-estimates
+  every net that it touches from placement, and the threshold swap stage
+  had nothing left to do.
+- Hold margin: +4.4 ps at FF inside the block. A parent that reads the
+  block flat can see internal hold a few picoseconds worse (integration
+  notes, section 2.1).
 - IR split: the M8 and M9 mesh adds 0.822% (VDD) and 1.059% (VSS) against
   its 0.8% share in the block specification, section 5.4, although the
-  mesh is at the densest that M8 and M9 allow; only more feed points than
-  the assumed bump map gives would lower it. The whole drop meets 2%.
+  mesh is at the densest that M8 and M9 allow. Only more feed points than
+  the assumed bump map would lower it. The whole drop meets 2%.
 - Congestion: 47.6% of gcells at 85% or more of capacity at global route,
   mostly scoreboard update and decision logic between the queue rows, and
   global route needs 15 extra iterations to remove overflow.
 - Clock tree: `core_clk` sinks spread from 270 to 496 ps at SS on the
   platform wire model, with the ungated register tree behind three root
-  delay buffers (run L, section 3; the same tree in run M).
+  delay buffers (run L, section 3; the same tree in run R).
 - The fill fences of the block specification, section 5.2, were not
   built. The placer keeps both fill stages under the fill pins without
   them.
 - Synthesis gives about 73,200 cells against the planned 50,000, because
   the scoreboard lookups for four candidate groups dominate.
 - The routed ECO's incremental global route writes its congestion report
-  to a file named by a control character in the checkout's root instead
-  of the name given (run M, section 2).
+  to a file named by the control character 0x04 in the checkout's root
+  instead of the name given (run M, section 2).
 - The weaknesses of the testbench are listed in the verification plan,
   section 5.
-
-Hand-off views: `make views` built every view from run M's final
-database, the LEF abstract included (read back in a fresh session, with
-pin access from a parent for all 2,189 signal pins), and every port group
-meets its budget at every corner, the least margin 115.7 ps for `iss_` at
-SS. `signoff run --release` on run M's build at `a8d47ea` also printed
-`SIGNOFF PASS` (run M, section 7).
-
-`signoff` is the project's sign-off command and is needed to build and
-judge the block. Its own checks are not repeated by the project's scripts.
 
 ## Tools
 
