@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/two_corners.tcl
+source flow/incremental_route.tcl
 read_db $::env(FLOW_DIR)/5_1_groute.odb
 
 if {![grt::have_routes]} {
@@ -53,14 +54,9 @@ puts [format "droute: before repair setup wns %.1f ps, hold wns %.1f ps, %d slew
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 25 -verbose
 
-# An incremental route runs no iterations to remove overflow (GRT-0116
-# in run J's global route stage), so the block is then routed again whole.
 global_route -start_incremental
 detailed_placement
-if {[catch {global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt} message]} {
-    puts "droute: incremental route after repair overflows ($message), routed again whole"
-    global_route -congestion_iterations 30 -congestion_report_file $reports/5_2_congestion_repair.rpt -verbose
-}
+finish_incremental_route droute $reports/5_2_congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

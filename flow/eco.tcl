@@ -272,7 +272,18 @@ proc eco_round {round} {
     }
     puts "eco: round $round, [dict size $touched] nets rerouted"
 
-    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion_$round.rpt
+    # After a whole route every net has new guides, so every signal wire is
+    # removed and the block is routed again on them.
+    if {[finish_incremental_route eco $reports/6_eco_congestion_$round.rpt]} {
+        set count 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+        puts "eco: round $round, every signal wire is removed ($count nets)"
+    }
 
     set_thread_count $::env(ROUTE_THREADS)
     set attempt 1

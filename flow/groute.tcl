@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/two_corners.tcl
+source flow/incremental_route.tcl
 read_db $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -69,7 +70,7 @@ repair_design
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
+finish_incremental_route groute $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -verbose
