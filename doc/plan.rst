@@ -751,3 +751,162 @@ in the RTL: its netlist passes the bench from random and all-ones starts,
 the proof against the RTL, and equivalence with the synthesized netlist.
 From this point an RTL change must name its reason in its commit message:
 a report, a review finding or a failing test.
+
+11. 1 GHz speed grade budget
+============================
+
+The 1 GHz grade is the released block with ``core_clk`` at 1.0 ns and
+everything else unchanged: RTL function, outline, macros and rows, pins,
+port budgets in picoseconds, ``l2_clk``, scan shift and every target.
+Its limits are ``signoff/kallavesi_isu_1ghz.limits.toml``, its
+configuration ``signoff/kallavesi_isu_1ghz.toml`` and its functional
+constraints ``constraints/func_1ghz.sdc``; shift mode uses the released
+``constraints/shift.sdc``. One database is to be closed at 1 GHz and
+judged with both configurations. The budget below is derived from run R
+(release 1.0) and from run T, which judged run R's routed block with the
+grade's configuration.
+
+11.1 Starting point
+-------------------
+
+On release 1.0's routed block the grade misses setup at SS by 110.9 ps,
+on 1,351 of 22,608 endpoints (run T). Every endpoint that had less than
+111.1 ps at 900 MHz now fails. By group:
+
+.. table:: Endpoints that miss at 1 GHz, run T
+
+   ========================================= ========= ========== ===========
+   Group (endpoint registers)                Endpoints Worst at   Plus
+                                                       1 GHz (ps) 111.1 ps
+   ========================================= ========= ========== ===========
+   Decision loop: ``p_capdef``,                     22     -110.9       +0.2
+   ``g_pend_lk``, ``p_hit_def``, ``p_pend``,
+   ``p_hit_capdef``, ``g_block_lk``,
+   ``p_block``, ``g_capdef_lk``,
+   ``p_hit_pend``, ``r0_*``, ``r1_*``
+   Scoreboard lookups and updates:                 955      -99.9      +11.2
+   ``load_q``, ``pend_q``, ``def_id``,
+   ``def_q``, ``held_id``, ``held_q``
+   Replay queue: ``stall_if_idle``,                213      -70.7      +40.4
+   ``stall_if_needs``, ``queued``,
+   ``inflight``, ``r0_capture``, clock
+   gates, macros
+   Issue registers: ``iss_group``,                 142      -67.0      +44.1
+   ``iss_operand``
+   Tracker: ``qpos``, ``live``, ``tag``             17      -46.4      +64.7
+   Other: ``sts_error``, bundle skid gate            2      -34.5      +76.6
+   ========================================= ========= ========== ===========
+
+The last column adds the period's 111.1 ps back, which gives the
+endpoint's slack at 900 MHz to within 0.2 ps: ``p_capdef[1]`` signed off
+at +0.06 ps in run R.
+
+The worst paths of these endpoints start at ``u_decision.g_group`` (828
+endpoints), the history (``u_history.deferred``, 229; ``last``, 80;
+``valid``, 18), ``u_replay_queue.r0_group`` (144) and
+``u_decision.g_loaded`` (20). Run T, section 2 lists every register.
+
+Hold does not change with the period: +4.4 ps at FF inside the block.
+
+Every ``core_clk`` port path loses the same 111.1 ps. The least port
+margin of release 1.0's port timing table, 115.7 ps (``iss_`` at SS),
+leaves about 4.6 ps; in run T's own timing ``iss_valid`` keeps +29.3 ps
+and ``bnd_ready`` +97.9 ps at SS.
+
+11.2 Stage losses and the placement gate
+----------------------------------------
+
+From placement to sign-off the worst setup slack falls at every stage,
+and repair wins back part of it:
+
+.. table:: Setup slack of the worst path by stage, SS, 900 MHz
+
+   ============================ =============== =============================
+   Stage                        Worst slack     Loss on the worst paths
+                                (run R, ps)
+   ============================ =============== =============================
+   Placement                    +92.5
+   Clock tree                   +8.3            10 to 50 ps on each of the
+                                                six worst (run L, section 2)
+   Global route, whole          -446.4          up to 450 ps before repair,
+                                                at ``u_decision.g_group``
+   Repair on global routes      +18.7
+   Detailed route               -27.7           about 46 ps against its
+                                                global route estimate
+   Routed ECO, one round        +0.1            40 to 50 ps against the
+                                                round's own +50 ps estimate
+   Sign-off                     +0.06
+   ============================ =============== =============================
+
+The 900 MHz flow thus spent 92.4 ps between placement and sign-off. At
+1 GHz placement must show at least +92 ps, plus a margin of 25 ps for the
+spread of the routed losses from run to run (40 to 50 ps per ECO round
+in runs L, M and R), so **+117 ps at SS on
+placement estimates before routing starts**. This gate replaces the 5% of
+the period of section 6. Run R's placement reads +92.5 - 111.1 = -18.6 ps
+at 1 GHz, so the fixes below must gain about 136 ps at placement, or cut
+the losses after it by the same.
+
+.. table:: What each fix must gain
+
+   ============================ ========================================== =========
+   Fix                          Measure                                    Gain (ps)
+   ============================ ========================================== =========
+   Clock tree from the sink map ``core_clk`` sink spread from 226 ps to at        30
+                                most 120 ps at SS; the loss of the six
+                                worst endpoints from placement to the
+                                tree at most 15 ps
+   Decision fan-out             ``g_group`` nets at most 15 fF and                50
+                                150 ps slew at global route before
+                                repair; detailed route loss at most 20 ps
+   Threshold use at placement   SLVT on the groups of section 11.1 and            40
+                                the ``iss_`` and ``bnd_ready`` port
+                                paths, SLVT share at most 20%
+   Congestion                   at most 25% of gcells at 85% or more;             16
+                                global route without extra iterations
+   Correlation                  ECO changes timed on their global routes;         --
+                                each routed round within 20 ps of its
+                                estimate
+   ============================ ========================================== =========
+
+The first four sum to the 136 ps. The correlation fix does not raise
+placement slack; it lets the margin before detailed route carry the
+routed loss. ``scripts/stage_slack.tcl`` records the six worst endpoints
+at every stage of the grade's final run.
+
+11.3 Hold
+---------
+
+Hold keeps at least 10 ps at FF inside the block, so that a parent that
+reads the block flat keeps its margin (integration notes, section 2.1).
+Release 1.0 needed 7,141 hold buffers (2.05 mW at 1 GHz, run T); the
+tree with less spread and scan chains ordered by clock leaf are to cut
+their number.
+
+11.4 Power and IR
+-----------------
+
+The static drop grows with the workload power only; the macro figures of
+the limits are fixed.
+
+.. table:: Power and static drop, release 1.0's layout
+
+   ==================== ============== ============== ==============
+   Run                  Power (mW)     VDD drop       VSS drop
+   ==================== ============== ============== ==============
+   R, 900 MHz           112.5          1.551%         1.805%
+   T, 1 GHz             120.4          1.668%         1.954%
+   Limit                               2%             2%
+   ==================== ============== ============== ==============
+
+Of run T's 120.4 mW, 40 mW are the macro figures of the limits and
+80.4 mW the instances' power: macros 44.62, registers 13.45, clock tree
+11.44, logic 8.82 and hold buffers 2.05 mW. VSS keeps 0.046% of its limit,
+2.4% of its drop; if the drop followed the whole power, that is about
+2.8 mW for the new clock tree, duplicated registers and threshold swaps
+together. Beyond that power is recovered at its source: the 4,202
+scoreboard and 149 tracker registers sit on the ungated register tree,
+and clock gating where the RTL has an enable is the first candidate. The
+mesh shares measured on run T are 0.859% (VDD) and 1.124% (VSS) against
+0.8%, and the lower layers 0.809% and 0.830% against 1.2% (run T,
+section 3).

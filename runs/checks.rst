@@ -47,6 +47,9 @@ and failed, as listed below. The bad inputs were scratch copies under
                              the pin table on the planning outline        planning outline); the file is not replaced
    IR split                  An empty folder in place of the sign-off     Four ``FAIL`` lines, one for each rail and solve,
                              run's ir folder                              exit 1
+   Power by group            Run T's instance list with one power value   ``power_groups: line 50 not read (could not convert
+                             replaced by ``abc``; a list with another     string to float: 'abc')`` and ``power_groups:
+                             header                                       unexpected header``, exit 1 each
    Threshold swap stage      Swap table that maps x1 cells to x2 of the   ``vt_eco: _068729_ changed from INVx1_ASAP7_75t_R
                              same threshold, on run K's ``6_eco.odb``     to INVx2_ASAP7_75t_R, not a threshold twin``; the
                                                                           stage stops before it writes its database

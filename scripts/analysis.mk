@@ -20,7 +20,7 @@ run_analysis = mkdir -p $(ANALYSIS_DIR)/logs && \
                  $(STAGE_ENV) ANALYSIS_DIR=$(ANALYSIS_DIR) $(1) openroad -no_init -no_splash \
                  -threads $(ANALYSIS_THREADS) $(2)
 
-.PHONY: analysis clock-report congestion-nets stage-slack ir-split
+.PHONY: analysis clock-report congestion-nets stage-slack ir-split power-groups
 
 analysis: clock-report congestion-nets stage-slack
 
@@ -50,3 +50,9 @@ SIGNOFF_DIR ?= $(ISU_ROOT)/build/signoff/kallavesi_isu
 ir-split:
 	set -o pipefail; python3 scripts/ir_split.py $(SIGNOFF_DIR)/ir $(ANALYSIS_DIR)/ir_split \
 	    | tee $(ANALYSIS_DIR)/ir_split.txt
+
+# Instance power by group, from the sign-off run's power folder
+power-groups:
+	mkdir -p $(ANALYSIS_DIR)
+	set -o pipefail; python3 scripts/power_groups.py $(SIGNOFF_DIR)/power/instances.tsv \
+	    | tee $(ANALYSIS_DIR)/power_groups.txt

@@ -5,6 +5,7 @@
 set -uo pipefail
 
 CONFIG=signoff/kallavesi_isu.toml
+CONFIG_1GHZ=signoff/kallavesi_isu_1ghz.toml
 THREADS=${THREADS:-8}
 LOGS=build/ci
 PLACED=build/flow/kallavesi_isu/3_2_place_quick.odb
@@ -57,6 +58,18 @@ signoff run "$CONFIG" --early "$PLACED" -j "$THREADS" \
     --out build/signoff/ci-early > "$LOGS/early.log" 2>&1
 verdict "$LOGS/early.log"
 record early $?
+
+# The 1 GHz grade: its configuration and design description, and its
+# constraints on the same placed database
+signoff run "$CONFIG_1GHZ" --only lock,design -j "$THREADS" \
+    --out build/signoff/ci-1ghz > "$LOGS/grade_1ghz.log" 2>&1
+verdict "$LOGS/grade_1ghz.log"
+record grade_1ghz $?
+
+signoff run "$CONFIG_1GHZ" --early "$PLACED" -j "$THREADS" \
+    --out build/signoff/ci-early-1ghz > "$LOGS/early_1ghz.log" 2>&1
+verdict "$LOGS/early_1ghz.log"
+record early_1ghz $?
 
 PLACED_ODB="$PLACED" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > "$LOGS/floorplan.log" 2>&1
 record floorplan $?
