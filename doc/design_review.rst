@@ -369,3 +369,70 @@ The cases of the second review are listed below.
      - ``tracker_full``, directed fill of an untagged miss;
        ``config_errors``, fill of a tag with no miss
      - passing
+
+3. Review of the 1 GHz grade
+============================
+
+The budget of the 1 GHz grade (block specification, section 11) was
+reviewed against the grade's limits and the records of release 1.0
+before any layout of the grade. A row stays open until the grade's
+release run covers it.
+
+.. list-table:: 1 GHz grade
+   :header-rows: 1
+   :widths: 5 30 8 25 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The grade's limits first scaled the ``core_clk`` port budgets by
+       0.9 (``wb_`` 549 ps). The execute units still deliver ``wb_`` at
+       610 ps, so a port path that uses its whole allowance signs off and
+       fails in the core by about 60 ps.
+     - serious
+     - The grade keeps the port budgets in picoseconds
+       (``constraints/func_1ghz.sdc`` differs from the released
+       constraints only in the period and the reset bound). Every port
+       path loses 111.1 ps inside; release 1.0's least port margin of
+       115.7 ps (``iss_``) leaves about 4.6 ps (block specification,
+       section 11.1).
+     - ``signoff`` port budgets of the grade (run T: sdc, constrained and
+       clocks pass); port timing table of the grade's views
+     - open, the grade's views are not written
+   * - G2
+     - The budget counted only the placed slack of ``p_hit_def`` (about
+       -19 ps at 1 GHz). Routed, release 1.0's worst path
+       (``u_history.last[1]`` to ``u_decision.p_capdef[1]``) reads about
+       -111 ps, and the 5% placement gate would pass the unchanged block.
+     - serious
+     - The budget states the routed deficit by endpoint group, the losses
+       of each stage and a placement gate of +117 ps at 1 GHz (block
+       specification, sections 11.1 and 11.2).
+     - Run T: -110.9 ps on 1,351 endpoints, by group; stage slack of the
+       six worst endpoints at every stage of the grade's runs
+     - partial, run T covers the deficit; no run of the grade yet
+   * - G3
+     - A static drop scaled by the whole power gives a false VSS figure;
+       only the workload power scales, the macro figures of the limits do
+       not.
+     - minor
+     - The drop was measured at 1 GHz on release 1.0's layout rather than
+       scaled: 120.4 mW against 112.5 mW at 900 MHz, VSS 1.954% against
+       2%, about 2.8 mW of headroom (block specification, section 11.4).
+       The review's own figures, 165 mW against 152.5 mW, do not match
+       the sign-off's power of either run; its VSS estimate of about 1.95%
+       does.
+     - ``signoff`` ir check of the grade (run T: VDD 1.668%, VSS 1.954%)
+     - partial, run T measures release 1.0's layout, not the grade's
+   * - G4
+     - One database judged by both configurations moves the 900 MHz setup
+       slack by about 111 ps, far beyond the 2% of the record check.
+     - minor
+     - The 900 MHz row of ``runs/signoff.csv`` is recorded again at the
+       grade's release.
+     - ``signoff`` record check at the grade's release
+     - open, no release of the grade yet
