@@ -406,8 +406,9 @@ with x running east and y north from the core's south-west corner.
    Bundle column  0 to 18        0 to 136         Four bundle buffer macros in a column flush with
                                                   the west edge, mirrored so that their pins face
                                                   east, with I and P in the rows east of them
-   Fill fences    18 to 85       0 to 5.4 and     Fill stage 2 along the south edge and stage 1
-                                 130.6 to 136     along the north edge
+   Fill corridor  under the fill along the south  Fill stage 2 along the south edge and stage 1
+                  pins           and north edges  along the north edge, placed by timing with no
+                                                  fence (as built, see below)
    Queue rows     85 to 178      0 to 42 and      Operand store macros in the south row, bundle
                                  94 to 136        queue macros in the north row, flush with the
                                                   edges, in facing pairs around pin channels, with
@@ -427,21 +428,23 @@ The issue core covers 160 x 52 = 8,320 um2 in the middle band and
 2 x 67 x 37 = 4,958 um2 in the free rows west of the queue rows, about
 13,300 um2 for about 6,000 um2 of cells, or 45% locally.
 
-Each fill fence holds 529 ``SDFHx1`` flops of 0.36 um2, or 193 um2. The
-fence is 67 x 5.4 = 362 um2 (20 rows). The flops fill 53% of it, and its
-clock gates and buffers bring it to about 60%. The fill corridor lies west
-of the queue rows, which keeps its fences along macro-free edges and lets
-its wires between the stages cross only standard-cell rows. Other cells may be
-placed in the corridor between the fences.
-
-The fill fences were not built. The flow places the fill stages by timing
+The plan placed each fill stage in a fence of 67 x 5.4 um (20 rows)
+along its edge, 529 ``SDFHx1`` flops of 0.36 um2 at about 60% with their
+clock gates and buffers. The fences were not built, and this section
+gives the corridor as built. The flow places the fill stages by timing
 alone. In the placement of run L the 528 data and control flops of
-stage 1 lie within 17 um of the north edge (y from 135 to 152 um), those
-of stage 2 within 47 um of the south edge, and the two valid flops and the
-``l2_rst_n`` synchronizer together at y = 47.5 um, all between x = 61.5
-and 104.0 um, under the span of the fill pins. The stages therefore stay
-in the corridor without fences, but stage 2 is spread over about eight
-times the planned depth of 5.4 um.
+stage 1 lie within 17 um of the north edge (y from 135 to 152 um in die
+coordinates), those of stage 2 within 47 um of the south edge, and the
+two valid flops and the ``l2_rst_n`` synchronizer together at y = 47.5
+um, all between x = 61.5 and 104.0 um, under the span of the fill pins.
+The stages thus stay in the corridor without fences, with stage 2 spread
+over about eight times the planned depth.
+
+The reason for leaving the fences out is that the fill bus does not need
+them: its worst ``l2_clk`` setup path keeps +804.6 ps at SS even with
+``core_clk`` at 1 GHz (run T, the clock gate of stage 1), and hold and
+the clock checks pass in runs R and T. A fence would also keep other
+logic out of its rows.
 
 5.3 Pins
 --------

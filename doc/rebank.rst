@@ -51,9 +51,14 @@ three-slot read-ahead, so a group whose entry is already read ahead is
 decided two cycles after the wakeup is sampled.
 
 The latency measured by the testbench in run ``replay_latency`` (seed 2,
-figure ``replay_latency_cycles``) is 3 cycles over 37 replays, in the
-whole sign-off of run R. An entry that is not yet read ahead takes at most 5 cycles without
-contention. With the read-ahead the queue replays one group per cycle.
+figure ``replay_latency_cycles``) is 3 cycles, the read-ahead path, for
+each of the 37 replays that it judged in the whole sign-off of run R. An
+entry that is not yet read ahead takes at most 5 cycles without
+contention. That 5 cycles is a bound, not a measured figure: the
+testbench's reference model fails any judged replay that is not decided
+in time for it, and in run ``replay_latency`` no judged replay took
+that path. With the
+read-ahead the queue replays one group per cycle.
 
 4. Timing of the macros
 =======================
