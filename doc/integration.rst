@@ -244,3 +244,43 @@ driver to every arc.
 
 Every timing and power figure of the block that passes through a macro
 is an estimate, because the macros have only a typical Liberty view.
+
+8. Rebuilding the block
+=======================
+
+``make signoff`` rebuilds the block from the checkout and the installed
+tools, and ``make views`` its views. A rebuild is a new block: its results
+need not equal the release run's, even on the same machine at the same
+thread count, and it is judged by ``signoff`` again.
+
+What repeats and what does not was measured on runs M and R (release 1.0,
+eight threads) and run S (six threads for every stage but detailed
+routing, which the flow pins at eight):
+
+- Synthesis, floorplan, grid, scan insertion, global placement, its
+  repair and legalization repeated exactly: runs M, R and S placed every
+  cell at the same place.
+- ``optimize_mirroring``, which flips cells in their rows to shorten wires
+  at the end of the placement stage and again at the end of the clock
+  tree stage, does not repeat. After placement run S flipped 26,497 cells
+  where run R flipped 26,494. In seven runs of the clock tree stage on
+  run R's placement, on one machine at eight threads, five with address
+  space randomization and two without, it flipped 29,619 to 29,621
+  cells, from a placement that was identical before it (its DEF byte for
+  byte in the two runs that wrote it). Read from the saved database in a
+  fresh session, the same step repeated exactly in eight runs, at one and
+  at eight threads, with and without randomization. Its result therefore
+  depends on state that the session's earlier steps leave in memory; it
+  varies at a fixed thread count. The tool's source was not read.
+- From the first cell flipped otherwise, every later stage may differ:
+  hold buffers, repair and routes. Runs M and R differed by one cell after
+  the clock tree and still ended in the same final netlist, DEF and SPEF;
+  run S did not.
+
+An incremental global route ends over capacity when such a difference
+puts one more wire into a full gcell. In release 1.0 the incremental
+route after repair at global route had no fallback, and the rebuild on
+another machine stopped there with one track over capacity. From release
+1.0.1 on, every incremental global route of the flow falls back to a
+whole route with congestion iterations, and only a whole route that
+still overflows stops its stage (run S took this fallback).

@@ -1,0 +1,111 @@
+=====================================================================
+Run S: rebuild at six threads with the global route fallback
+=====================================================================
+
+Run S rebuilds the block at commit ``3cbbb67``, which gives every
+incremental global route of the flow a fallback to a whole route, at
+another thread count than release 1.0: ``make signoff RECORD=1
+NUM_CORES=6 THREADS=6`` in a fresh clone with ``build/`` empty, from
+17:37. Every stage but detailed routing ran on six threads; the flow pins
+the detailed router at eight (``ROUTE_THREADS``). ``signoff/pending`` was
+empty at that commit.
+
+Beside it, the clock tree stage was repeated on run R's placement and the
+cell mirroring step on its own, to find which stage first differs between
+runs (section 2).
+
+1. Stages
+=========
+
+.. table:: Stage times and figures, run S against run R
+
+   ===================== ======= ========================================= =========================
+   Stage                 Ended   Run S                                     Run R
+   ===================== ======= ========================================= =========================
+   Synthesis to grid     17:42   73,196 cells                              73,196 cells
+   Scan and placement    18:01   26,497 cells mirrored, HPWL 680,415.0 um  26,494, 680,413.9 um
+   Clock tree            18:05   29,620 mirrored, HPWL 717,011.0 um;       29,619, 717,010.4 um;
+                                 4,724 hold buffers; setup +8.3 ps, hold   the same
+                                 -2.7 ps
+   Global route, whole           no overflow after 14 extra iterations,    15 iterations,
+                                 1,113,693 um                              1,116,738 um
+   Repair on global              302 buffers in 171 nets, 31 resized
+   routes
+   Incremental route             GRT-0116, one track over capacity;        within capacity
+                                 fallback taken
+   Whole route (fallback)        no overflow after 14 extra iterations,
+                                 8 min 4 s
+   Whole route after     18:44   no overflow after 14 extra iterations;    15 iterations;
+   timing repair                 setup -133.2 ps, hold -11.3 ps            -446.4 ps, -27.0 ps
+   Repair before                 setup +25.4 ps, 6 slew violations         +18.7 ps, 4
+   detailed route
+   Detailed route        20:47   0 violations                              0 violations
+   ECO, round 1          22:20   setup -2.1 ps, hold +10.7 ps, 21 slew     +0.1 ps, +12.4 ps,
+                                 violations                                none
+   ===================== ======= ========================================= =========================
+
+Up to the failed incremental route, run S repeated the rebuild of release
+1.0 on another machine figure for figure: clock tree HPWL 717,011.0 um,
+14 extra iterations, and 302 buffers in 171 nets with 31 resized by
+``repair_design``. Where that rebuild stopped, run S printed:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   groute: incremental global route ends over capacity (GRT-0116), routed again whole
+   ...
+   groute: whole global route within capacity
+
+The routed ECO's incremental global routes, now given no report file,
+left no file named 0x04 in the clone's root.
+
+2. Where two runs part
+======================
+
+Run S's placement equals run R's but for the orientation of five cells:
+its DEF differs from run R's in five lines, each a cell flipped the
+other way, and the placement log differs only in the count of cells that
+``optimize_mirroring`` flipped (26,497 against 26,494). Runs M and R,
+both at eight threads, had placed identically.
+
+The clock tree stage was then run seven times on run R's placement with
+run R's settings (eight threads, one machine, nothing else of the flow
+changed), twice with the database written just before
+``optimize_mirroring`` and twice with address space randomization off:
+
+.. table:: Clock tree stage repeated on run R's placement
+
+   ===== ============== ================= ==================
+   Run   Randomization  Cells mirrored    HPWL after (um)
+   ===== ============== ================= ==================
+   1     on             29,620            717,010.3
+   2     on             29,620            717,010.7
+   3     on             29,619            717,010.4
+   4     on             29,619            717,010.4
+   5     on             29,620            717,010.3
+   6     off            29,621            717,010.6
+   7     off            29,620            717,010.3
+   ===== ============== ================= ==================
+
+Runs 4 and 5 wrote the placement before mirroring as DEF: the two files
+are equal byte for byte, and after mirroring they differ in one cell
+(``_089418_``, ``FS`` against ``S``). Run 1's stage log agrees with run
+R's line for line up to the mirroring, as run M's did. Run 4's database from before the
+mirroring was then read into fresh sessions and mirrored eight times, at
+one and at eight threads, with randomization on and off: all eight gave
+29,621 cells and the same DEF.
+
+So ``optimize_mirroring`` is the first step that differs. Its result
+does not depend on its input alone but on the state that the session's
+earlier steps leave in memory, and it varies at a fixed thread count and
+with randomization off. Placement itself (global placement, its repair
+and legalization) gave the same cells at the same places at six and at
+eight threads. The tool's source was not read, so the cause inside the
+step is not known.
+
+3. Status at this record's commit
+=================================
+
+When this record was written the run was in the routed ECO's second
+round (two nets split behind four buffers). Its end, the sign-off and
+the own checks are added to this record when the run ends.

@@ -83,10 +83,19 @@ The commits after `cd63201` hold run R's record, its row of
 `runs/signoff.csv` and the documents brought to it. The figures of this
 README were compared line by line with run R (record R, section 5).
 
-`make signoff` rebuilds the block and judges it from the checkout and the
-installed tools listed below, and `make views` then builds the hand-off
-views from its final database. Neither needs anything outside the
-checkout but those tools and the ASAP7 platform of OpenROAD-flow-scripts.
+Release 1.0 said that `make signoff` rebuilds the block from its
+checkout and the installed tools. It does not: on another machine of the
+same installation, `make signoff NUM_CORES=8 THREADS=8` at the flow
+inputs of `cd63201` stopped after 44 minutes in the global routing stage,
+where the incremental route after `repair_design` ended one track over
+capacity in a few gcells (GRT-0116), with no fallback. The cause is that
+the flow's results do not repeat exactly from run to run: the cell
+mirroring at the end of placement and of the clock tree stage flips a few
+cells differently in each run, even on one machine at one thread count,
+and the later stages follow (integration notes, section 8). Commit
+`3cbbb67` gives every incremental global route of the flow a fallback to
+a whole route with congestion iterations; run S, at that commit,
+reproduced the stop of the other machine and took the fallback.
 
 These items stay open at 1.0, each with its cause in the run records:
 
@@ -114,7 +123,9 @@ These items stay open at 1.0, each with its cause in the run records:
   the scoreboard lookups for four candidate groups dominate.
 - The routed ECO's incremental global route writes its congestion report
   to a file named by the control character 0x04 in the checkout's root
-  instead of the name given (run M, section 2).
+  instead of the name given (run M, section 2). From `3cbbb67` on, no
+  incremental route is given a report file and `.gitignore` covers the
+  name.
 - The weaknesses of the testbench are listed in the verification plan,
   section 5.
 
@@ -123,6 +134,7 @@ These items stay open at 1.0, each with its cause in the run records:
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/kallavesi_isu.toml`
+  (900 MHz) and `signoff/kallavesi_isu_1ghz.toml` (the 1 GHz grade, open)
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, for synthesis
   and the Tcl stages in `flow/`
 - Verilator and Icarus Verilog, for the testbench and own simulations
@@ -133,13 +145,13 @@ The project needs these installed tools:
 
 | Command | Does |
 |---|---|
-| `make test` | The landing checks that CI runs: lock, design, bench, coverage and mutants, the flow through a placement without timing (`make place-quick`), the early sign-off run, the floorplan check, the target checks, the scan shift and the reset simulation |
+| `make test` | The landing checks that CI runs: lock, design, bench, coverage and mutants, the flow through a placement without timing (`make place-quick`), the early sign-off run, the 1 GHz grade's lock, design and early runs, the floorplan check, the target checks, the scan shift and the reset simulation |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each saves a database under `build/flow/kallavesi_isu/` and reruns only when the content of its inputs changes. `make place-quick` places without timing into `3_2_place_quick.odb`, for CI |
 | `make cts`, `make groute`, `make route`, `make vt`, `make gds` | Back-end stages; `make route` runs the detailed route and the routed ECO (a load split on extracted slew, then repair, up to two rounds) in one session, and `make vt` swaps cells on the last failing setup paths to a faster threshold |
 | `make views` | Hand-off views from the final database into `build/flow/kallavesi_isu/views/`: GDS (after the target checks), LEF abstract read back in a fresh session, logical and physical netlists, SPEF and Liberty per corner, `port_timing.txt` against the port budgets, SDC per mode, and the pin order, held to the specification's pin table before it replaces `doc/pin_order.txt`. `make check-abstract ABSTRACT=file` reads back any abstract |
 | `make congestion` | Global route congestion picture |
-| `make -f scripts/analysis.mk` | Clock insertion by sink group, congestion hot-spot nets and slack by stage, from the flow's databases; `ir-split` splits the static drop of a sign-off run between the mesh and the lower layers |
+| `make -f scripts/analysis.mk` | Clock insertion by sink group, congestion hot-spot nets and slack by stage, from the flow's databases; `ir-split` splits the static drop of a sign-off run between the mesh and the lower layers, and `power-groups` sums its instance power by group |
 | `make signoff` | The flow to GDS, the whole `signoff` run and the project's own checks (hours, outside CI) |
 | `make checks` | Scan shift simulation, four-state reset simulation and target checks |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
@@ -153,7 +165,7 @@ The project needs these installed tools:
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the register file model |
 | `tb/` | Testbench and reference model |
 | `model/` | Murphi models of the replay rules |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and `func_1ghz.sdc` for the 1 GHz grade |
 | `flow/` | ORFS configuration and the Tcl stages |
 | `scripts/` | CI script, floorplan check, scan and reset simulations, target checks, layout picture and pin order |
 | `signoff/` | Sign-off configuration, locked limits and open items |
