@@ -33,7 +33,7 @@ runs (section 2).
    routes
    Incremental route             GRT-0116, one track over capacity;        within capacity
                                  fallback taken
-   Whole route (fallback)        no overflow after 14 extra iterations,
+   Fallback whole route          no overflow after 14 extra iterations,
                                  8 min 4 s
    Whole route after     18:44   no overflow after 14 extra iterations;    15 iterations;
    timing repair                 setup -133.2 ps, hold -11.3 ps            -446.4 ps, -27.0 ps
