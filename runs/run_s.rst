@@ -103,9 +103,16 @@ and legalization) gave the same cells at the same places at six and at
 eight threads. The tool's source was not read, so the cause inside the
 step is not known.
 
+Global route congestion (``make congestion`` on run S's global route
+database): 44.8% of gcells at 85 to 100% of capacity and 2.6% over before
+the extra iterations, against 45.0% and 2.6% in run M.
+
+.. image:: images/run_s_congestion.png
+
 3. Status at this record's commit
 =================================
 
-When this record was written the run was in the routed ECO's second
-round (two nets split behind four buffers). Its end, the sign-off and
+When this record was written the run was in the detailed route of the
+routed ECO's second round (two nets split behind four buffers, 385 nets
+rerouted). Its end, the sign-off and
 the own checks are added to this record when the run ends.
