@@ -67,7 +67,8 @@ The records are:
 - `run_r.rst <run_r.rst>`_ release 1.0 at commit ``cd63201``: ``make
   signoff``, the release bars and the hand-off views
 - `run_s.rst <run_s.rst>`_ rebuild at six threads at ``3cbbb67``: the
-  global route fallback taken, and where two runs of one commit part
+  global route fallback taken, where two runs of one commit part, and
+  SIGNOFF FAIL on two pins 2.3 ps over the slew limit
 - `run_t.rst <run_t.rst>`_ release 1.0's routed block judged with the
   1 GHz grade's configuration: the grade's starting point and budget
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

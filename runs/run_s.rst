@@ -109,10 +109,67 @@ the extra iterations, against 45.0% and 2.6% in run M.
 
 .. image:: images/run_s_congestion.png
 
-3. Status at this record's commit
-=================================
+3. End of the run and sign-off
+==============================
 
-When this record was written the run was in the detailed route of the
-routed ECO's second round (two nets split behind four buffers, 385 nets
-rerouted). Its end, the sign-off and
-the own checks are added to this record when the run ends.
+.. code-block:: text
+
+   eco: after round 1 setup wns -2.1 ps tns -7.9 ps, hold wns 10.7 ps, 21 slew and 0 capacitance violations
+   eco: round 2, 2 nets with slew violations, 4 split buffers
+   eco: round 2, 385 nets rerouted
+   eco: round 2, 0 routing violations
+   eco: after round 2 setup wns 5.6 ps tns 0.0 ps, hold wns 14.2 ps, 2 slew and 0 capacitance violations
+
+The ECO stops after its two rounds, so the two slew misses went on to
+sign-off. The run ended at 23:53, 6 h 16 min after its start, with a
+peak of 40.9 GB; the ECO's second round added about 1 h 10 min.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 534 s
+         fail slew/func/SS: 2 pins over; worst _112816_/A2 0.3223 ns (at most 0.32), _112102_/A 0.3223 ns (at most 0.32)
+         fail slew/shift/SS: 2 pins over; worst _112816_/A2 0.3223 ns (at most 0.32), _112102_/A 0.3223 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 539 s
+   PASS  ir           2 of 2 items passed, 1384 s
+   figures: ... cell_area_um2=11469 wire_length_um=9.435e+05 power_mw=112.46 period_ns=1.111 setup_slack_ns=0.005632 hold_slack_ns=0.005278 ...
+   SIGNOFF FAIL kallavesi_isu (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed. The own checks all passed: eight chains
+shifted, the reset simulation, utilization 50.0%, SLVT 7.4% (6,245 of
+83,886 cells), no withdrawn macro in either netlist or the GDS, and the
+clock report (``core_clk`` 270.0 to 496.4 ps, ``l2_clk`` 240.2 to
+314.5 ps at SS). The static drop is 1.55% (VDD) and 1.81% (VSS).
+
+.. table:: Sign-off figures, run S against run R
+
+   ====================== ============= =============
+   Figure                 Run S         Run R
+   ====================== ============= =============
+   Setup slack, SS        +5.6 ps       +0.06 ps
+   Hold slack, FF         +5.3 ps       +4.4 ps
+   Signal slew over limit 2 pins        none
+   Power                  112.46 mW     112.47 mW
+   Wire length            943,504 um    944,297 um
+   Cell area              11,468.6 um2  11,466.7 um2
+   ====================== ============= =============
+
+``RECORD=1`` rewrote the clone's ``runs/signoff.csv`` with these figures.
+That row is not committed, because the run did not sign off:
+``runs/signoff.csv`` keeps run R's row of release 1.0.
+
+4. Verdict
+==========
+
+The flow no longer stops where release 1.0's rebuild stopped, but the
+rebuild does not close on its own: a run whose results moved a little
+from run R's needed a second ECO round and still left two pins 2.3 ps
+over the slew limit. The block has less margin than release 1.0 states.
+Release 1.0.1 is not made from this run; the miss stands in
+``signoff/pending`` and is the first item of the 1 GHz grade's work.
+``signoff run --release``, the hand-off views and the IR maps were not
+run or drawn for run S.
+
+``.ci/run`` at commit ``9cc0351`` passed 9 of 9 in 778 s with an empty
+HOME, the 1 GHz grade's lock, design and early runs included.
+
+.. image:: images/run_s_route.png

@@ -97,6 +97,17 @@ and the later stages follow (integration notes, section 8). Commit
 a whole route with congestion iterations; run S, at that commit,
 reproduced the stop of the other machine and took the fallback.
 
+Release 1.0.1 is not made. Run S, `make signoff RECORD=1 NUM_CORES=6
+THREADS=6` from a clean checkout at `3cbbb67` (detailed routing at the
+flow's fixed eight threads), ran every stage and ended in `SIGNOFF FAIL`:
+setup (+5.6 ps at the ECO's estimate) and hold passed, but after the
+routed ECO's two rounds two signal pins keep a slew of 322.3 ps against
+the 320 ps limit (`_112816_/A2`, `_112102_/A`). So the block has less
+margin than release 1.0 states: a rebuild whose results move a little
+does not close on its own. The miss stands in `signoff/pending` and is the
+first item of the 1 GHz grade's work (record S). Release 1.0 at
+`cd63201`, built by run R, remains the signed-off release.
+
 These items stay open at 1.0, each with its cause in the run records:
 
 - Setup margin: +0.06 ps at SS. Each routed ECO round loses 40 to 50 ps
