@@ -12,6 +12,7 @@
     "rtl/isu_scoreboard.sv",
     "rtl/isu_tracker.sv",
     "rtl/isu_history.sv",
+    "rtl/isu_first_set.sv",
     "rtl/isu_replay_queue.sv",
     "rtl/isu_decision.sv",
     "rtl/isu_issue_out.sv",

@@ -86,6 +86,8 @@ module isu_replay_queue
 
   assign r_used       = 3'(r_valid[0]) + 3'(r_valid[1]) + 3'(r_valid[2]) + 3'(read_pending);
   assign scan_open    = (scan != tail);
+  // scan rests on a queued position or on the tail (see scan_next below), so
+  // scan_skip is only a guard
   assign scan_skip    = !write_rep && scan_open && !queued[scan[QPOS_W-1:0]];
   assign head_advance = (head != tail) && !queued[head[QPOS_W-1:0]] && !inflight[head[QPOS_W-1:0]];
 
@@ -127,6 +129,47 @@ module isu_replay_queue
   assign miss_pos   = head + {1'b0, h5_qpos - head[QPOS_W-1:0]};
   assign rewind_pos = ((miss_pos - head) < (order_pos - head)) ? miss_pos : order_pos;
 
+  // ==========================================================================
+  // Next queued position after scan
+  // ==========================================================================
+  // The read pointer moves from a read or skip straight to the next queued
+  // position before the tail, or to the tail when there is none, so released
+  // positions and positions waiting for their report cost no cycle. Between
+  // scan and the tail, queued bits change only by a rewrite, which sets scan
+  // from rewind_pos instead.
+  logic [QPTR_W-1:0]     scan_from;
+  logic [QUEUE_SIZE-1:0] at_or_above;
+  logic [QPOS_W-1:0]     first_above;
+  logic [QPOS_W-1:0]     first_any;
+  logic                  found_above;
+  logic                  found_any;
+  logic [QPOS_W-1:0]     found_off;
+  logic [QPTR_W-1:0]     scan_next;
+
+  assign scan_from = scan + 1'b1;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_SIZE; i++) begin
+      at_or_above[i] = (QPOS_W'(i) >= scan_from[QPOS_W-1:0]);
+    end
+  end
+
+  isu_first_set u_first_above (
+    .bits  (queued & at_or_above),
+    .found (found_above),
+    .index (first_above)
+  );
+
+  isu_first_set u_first_any (
+    .bits  (queued),
+    .found (found_any),
+    .index (first_any)
+  );
+
+  assign found_off = (found_above ? first_above : first_any) - scan_from[QPOS_W-1:0];
+  assign scan_next = (found_any && ({1'b0, found_off} < (tail - scan_from)))
+                     ? scan_from + {1'b0, found_off} : tail;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail         <= '0;
@@ -146,7 +189,7 @@ module isu_replay_queue
       end else if (bypass) begin
         scan <= tail + 1'b1;
       end else if (do_read || scan_skip) begin
-        scan <= scan + 1'b1;
+        scan <= scan_next;
       end
     end
   end
