@@ -56,10 +56,11 @@ until the transfer. ``bnd_ready`` does not depend on ``bnd_valid``.
 
 The issue port carries one group per cycle and has no back-pressure.
 ``iss_group`` and ``iss_operand`` are meaningful only while ``iss_valid`` is
-1. ``iss_replay`` and ``iss_defer`` are 0 whenever ``iss_valid`` is 0,
-except from the assertion of ``core_rst_n`` to the next rising edge of
-``core_clk``. All feedback ports are sampled at every rising edge of
-``core_clk``.
+1. In new and replayed groups alike, the fields of a slot whose
+``slot_valid`` bit is 0 carry no meaning on ``iss_group``. ``iss_replay``
+and ``iss_defer`` are 0 whenever ``iss_valid`` is 0, except from the
+assertion of ``core_rst_n`` to the next rising edge of ``core_clk``. All
+feedback ports are sampled at every rising edge of ``core_clk``.
 
 .. table:: Issue output ports
 
@@ -69,7 +70,9 @@ except from the assertion of ``core_rst_n`` to the next rising edge of
    ``iss_valid``    out   1     A group leaves the issue port in this cycle
    ``iss_group``    out   256   The group (section 2)
    ``iss_operand``  out   256   Captured sources of a replayed group, four
-                                64-bit values; 0 for a new group
+                                64-bit values. A position whose
+                                ``capture_valid`` bit is 0 carries 0, as
+                                every position of a new group does.
    ``iss_replay``   out   1     The group comes from the replay queue
    ``iss_defer``    out   1     The group is deferred: the execute units
                                 must not execute it, only return its captures
@@ -243,10 +246,12 @@ address and bits 63 to 32 the data. All other bits are ignored.
                                                most, 8 to 256; others ignored
    ======= ================= ====== ========== ==================================
 
-A packet to any other address is dropped without effect. A packet whose
-value is out of range leaves the register unchanged. The limits exist so
-that a full tracker or queue can be reached with little traffic; production
-software leaves them at their reset values.
+A packet to any other address is dropped without effect. The value is the
+whole 32-bit data field, so a value with a bit set above the register's
+bits (for example 0x22 for ``TRACKER_LIMIT``) is out of range. A packet
+whose value is out of range leaves the register unchanged. The limits
+exist so that a full tracker or queue can be reached with little traffic;
+production software leaves them at their reset values.
 
 3. Parameters and latencies
 ===========================
@@ -344,10 +349,9 @@ Several misses may share a fill tag, and the data cache sends one fill
 wakeup for the tag on ``ld_fill_valid`` and ``ld_fill_tag`` of either port.
 A wakeup frees every tracker entry with that tag. A wakeup presented in the
 same cycle as a miss report with the same tag is seen by that miss, whose
-load is then treated as already filled. The data cache must not report a
-miss on a tag whose wakeup it sent in an earlier cycle without a miss
-reported on that tag since. A miss on a tag after its wakeup is a new
-miss, which the data cache answers with another wakeup.
+load is then treated as already filled. A miss reported on a tag after
+that tag's wakeup is a new miss, which the data cache must answer with
+another wakeup.
 
 4.4 Captures
 ------------
@@ -436,11 +440,17 @@ replay is processed (cycle d+5 of its replay decision, with no miss), and
 the oldest position then moves past released entries one position per
 cycle, starting in the following cycle. The decision in cycle d counts the
 entries in use as they stand at the end of cycle d-1, including the write
-made in cycle d-1.
+made in cycle d-1. The queue is empty when no entry is queued or waiting
+for the report of its replay, even if the oldest position has not yet
+passed every released entry.
 
 Each missing load takes a miss tracker entry, which records its fill tag,
 queue position and slot. A miss that finds ``TRACKER_LIMIT`` entries in
 use is written as untagged. A fill wakeup frees every entry with its tag.
+A miss does not take an entry that a wakeup frees in the cycle in which
+the miss is processed (a wakeup presented in the same cycle as the miss
+report). When both loads of a group miss and one entry is free, the load
+in slot 0 takes it.
 
 A queued entry is replayable when it has no tagged miss outstanding and,
 if it has an untagged miss, fewer than ``TRACKER_LIMIT`` tracker entries
@@ -461,7 +471,8 @@ The latency from a fill wakeup to the replayed group is as follows,
 counting the cycle in which ``ld_fill_valid`` is 1 as cycle 0, when the
 group's entry is next in replay order, it has no other miss, it was written
 at least eight cycles before the wakeup, no queue write falls in cycles -8
-to 2, and no replay miss is processed in cycles 0 to 2.
+to 2, no replay miss is processed in cycles 0 to 2, and it is not stalled
+by rule 1 or 2 of the replay candidate (section 4.5).
 
 .. table:: Replay latency
 
@@ -477,15 +488,23 @@ to 2, and no replay miss is processed in cycles 0 to 2.
 Otherwise, without contention from other replays, the latency is at most
 5 cycles: the entry is read in cycle 1, the read-ahead register is loaded
 in cycle 2, its operands are looked up in cycle 3 and it is decided in
-cycle 4. Queue writes take priority over the read, so each write in cycles
-1 to 3 adds one cycle. Such writes, and replays of older entries, are
-contention. The specified bound of 6 cycles applies without contention.
+cycle 4. For an entry written after its wakeup, these cycles count from
+the write. Queue writes take priority over the read, so each write in
+cycles 1 to 3 adds one cycle. Such writes, and replays of older entries
+decided from cycle 0 on, are contention. A replay miss processed in cycles
+0 to 3 discards the read-ahead, and the count starts again from its cycle.
+A replay held by rule 1 or 2 of section 4.5 in cycle x is decided in cycle
+x+1 at the earliest. The specified bound of 6 cycles applies without
+contention or such a hold.
 
 4.7 Protocol errors
 -------------------
 
 The following inputs are protocol errors. Each is ignored and sets
-``sts_error``, which stays 1 until ``core_rst_n`` is asserted.
+``sts_error``, which stays 1 until ``core_rst_n`` is asserted. An error
+presented in cycle t makes ``sts_error`` 1 from cycle t+2. A ``wb_``
+wakeup presented in cycle t is judged against the pending marks at the
+start of cycle t+1.
 
 - A ``wb_`` wakeup for a register that is not pending by a long-latency
   operation.
@@ -533,4 +552,7 @@ before the reset is ignored, and reports for them count as protocol errors
 if they arrive after the reset has ended.
 
 In test mode (``test_mode`` = 1) both synchronizers are bypassed, so each
-reset follows its pin.
+reset follows its pin. ``bnd_ready`` then rises at the first rising edge
+of ``core_clk`` after ``core_rst_n`` rises, and the first beat passed on is
+the one sampled at the first rising edge of ``l2_clk`` after ``l2_rst_n``
+rises.

@@ -73,30 +73,37 @@ untagged miss is therefore never reported as an error.
 2.1 New groups
 --------------
 
-A group passes the stages below. Cycle a is the cycle of its transfer on
-the bundle input and cycle d its decision cycle.
+A group passes the stages below, at the earliest. Cycle a is the cycle of
+its transfer on the bundle input and cycle d its decision cycle. Every
+group is written into the bundle buffer. When the macros hold nothing
+older, the group also moves on from I directly, and the read pointer steps
+over its entry. Otherwise it reaches P through the macros. A skid register
+in front of P takes a group from I or from the macros that P cannot take
+yet, so that a one-cycle stall costs no bubble.
 
 .. table:: Pipeline of a new group
 
-   =========== ============================================================
-   Cycle       Stage
-   =========== ============================================================
-   a           ``bnd_data`` sampled into I
-   a+1         I written into the bundle buffer
-   a+2         Read address applied to the bundle buffer
-   a+3         Read data loaded into P
-   a+4         Early operand lookup for the group in P, group moved to G
-   a+5 = d     Decision
-   d+1         Group in O, on the ``iss_`` outputs
-   d+1 to d+5  Issue history, captures from ``opc_`` stored in d+4
-   d+5         Queue write when deferred or a load missed, tracker update
-   =========== ============================================================
+   =========================================================== =========== ===========
+   Stage                                                       Straight    Through the
+                                                               to P        macros
+   =========================================================== =========== ===========
+   ``bnd_data`` sampled into I                                 a           a
+   I written into the bundle buffer                            a+1         a+1
+   I loaded into P                                             a+1         --
+   Read address applied to the bundle buffer                   --          a+2
+   Read data loaded into P                                     --          a+3
+   Early operand lookup for the group in P, group moved to G   a+2         a+4
+   Decision (cycle d)                                          a+3         a+5
+   Group in O, on the ``iss_`` outputs                         d+1         d+1
+   Issue history, captures from ``opc_`` stored in d+4         d+1 to d+5  d+1 to d+5
+   Queue write when deferred or a load missed, tracker update  d+5         d+5
+   =========================================================== =========== ===========
 
-This gives the earliest decision in cycle a+5 that the interface
-specification states in section 4.1. Load reports arrive in cycle
-d+1+L = d+4 and captures in cycle d+1+C = d+3. Both are registered before
-use. The history entry of cycle d+5 then holds everything that the queue
-write needs.
+The path straight to P gives the decision in cycle a+3 of the interface
+specification, section 4.1. Load reports arrive in cycle d+1+L = d+4 and
+captures in cycle d+1+C = d+3. Both are registered before use. The
+history entry of cycle d+5 then holds everything that the queue write
+needs.
 
 2.2 Decision loop
 -----------------
@@ -174,6 +181,15 @@ replayed load misses, the rewrite of its entry is the queue write of cycle
 d+5, and the entries read ahead into R are discarded and read again from
 the new replay position (interface specification, section 4.6).
 
+The read pointer rests on a queued position or on the tail. After each
+read it moves straight to the next queued position before the tail, found
+by a lowest-set-bit search over the 256 queued bits from the position
+after it, with a second search from position 0 for the wrap. Released
+positions and entries waiting for the report of their replay therefore
+cost no cycle, however many lie between two queued entries. The search
+feeds only the pointer register, and the macro address is still taken
+from the register.
+
 3. Memories
 ===========
 
@@ -239,8 +255,8 @@ decides which side faces the logic.
 ----------
 
 The two clocks are listed below. They are asynchronous to each other and
-no path joins them. The constraints put them in asynchronous clock groups
-and time every port against one of them.
+no path joins them. The constraints therefore declare no clock groups, and
+they time every port against one of the two clocks.
 
 .. table:: Clocks
 
@@ -274,11 +290,13 @@ a transfer from the moment the reset asserts.
 
 The assertion reaches the synchronous-reset flops without regard to the
 clock. The first edge after it may fail to clear a flop, and the second
-will. The clock gates are enabled while their domain is in reset, which
-lets the gated flops see these edges too. The four-cycle minimum of the interface
-specification, section 5, covers these two edges with two cycles of
-margin. Each domain can be reset alone, and neither reset touches the
-other domain's state.
+will. The four-cycle minimum of the interface specification, section 5,
+covers these two edges with two cycles of margin. The clock gates are not
+forced open in reset. Their enables come from valid bits and handshakes
+that the reset clears, so the gates close once the reset has acted, except
+the gate of the first fill stage, which follows ``fill_in_valid``. The
+gated flops hold data only, which needs no reset. Each domain can be reset
+alone, and neither reset touches the other domain's state.
 
 4.3 Scan and clock gating
 -------------------------
@@ -539,8 +557,9 @@ The feed points assume a bump map with 16 um bumps on a 50 um grid from
 (25, 25) um, VDD and VSS alternating in a checkerboard. Over the
 213 x 153 um die this gives 4 x 3 = 12 bumps, six per rail, and each feeds
 about 27 mA. Each bump feeds every M9 strap of its rail whose centre lies
-under it, two or three straps of 2.0 x 16 um, which together cross three
-M8 straps of the rail.
+under it. With the straps of one rail 4.4 um apart, these are three or
+four straps of 2.0 x 16 um, which gives 44 feed points under the 12
+bumps.
 
 The limit is a static drop of 2% per rail, 14 mV at 0.7 V. It is shared out
 as 0.8% (5.6 mV) for the M8 and M9 mesh from the feed points to the M7
@@ -768,12 +787,15 @@ rewrite in place and the fill of an untagged miss.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit ``49f9170``, the last change to ``rtl/``. The
-first routed block (run G) and the whole sign-off run on it found no fault
-in the RTL: its netlist passes the bench from random and all-ones starts,
-the proof against the RTL, and equivalence with the synthesized netlist.
-From this point an RTL change must name its reason in its commit message:
-a report, a review finding or a failing test.
+The RTL was frozen at commit ``49f9170``. The first routed block (run G)
+and the whole sign-off run on it found no fault in the RTL: its netlist
+passes the bench from random and all-ones starts, the proof against the
+RTL, and equivalence with the synthesized netlist. An RTL change after the
+freeze must name its reason in its commit message (a report, a review
+finding or a failing test) and needs a new layout run. The one such change
+is commit ``2f5de82``, the read pointer of the replay queue (section 2.4),
+for the replay latency after replay misses, and the layout of run W is
+built from it.
 
 11. 1 GHz speed grade budget
 ============================
