@@ -126,9 +126,10 @@ The findings on ordinary operation are listed below.
      - minor
      - Stated as L+2 cycles, with one cycle of delay per queue write
        (block specification, section 7, and interface, section 4.6).
-     - ``replay_latency``, bound of check 8
-     - partial, every replay measured in the CI seed took 3 cycles, so no
-       contention is recorded
+     - Bound of check 8 in every run
+     - passing, the twelve runs at commit ``09dbbd7`` judged 1,234
+       replays, 503 of them with a queue write in cycles 1 to 3 or a hold
+       by replay rule 1 or 2, and none exceeded the bound
 
 1.2 Limits, errors and mode changes
 -----------------------------------

@@ -50,15 +50,19 @@ the issue port is kept. The queue now reads one entry ahead into a
 three-slot read-ahead, so a group whose entry is already read ahead is
 decided two cycles after the wakeup is sampled.
 
-The latency measured by the testbench in run ``replay_latency`` (seed 2,
-figure ``replay_latency_cycles``) is 3 cycles, the read-ahead path, for
-each of the 37 replays that it judged in the whole sign-off of run R. An
-entry that is not yet read ahead takes at most 5 cycles without
-contention. That 5 cycles is a bound, not a measured figure: the
-testbench's reference model fails any judged replay that is not decided
-in time for it, and in run ``replay_latency`` no judged replay took
-that path. With the
-read-ahead the queue replays one group per cycle.
+The testbench measures the latency from ``ld_fill_valid`` to the replayed
+group at the issue port over every replay that met no contention and no
+hold by replay rule 1 or 2 (verification plan, sections 3 and 4). The
+figures below are from the twelve runs of the testbench at commit
+``09dbbd7``, the testbench of run W, with the sign-off command's seeds. Run
+``replay_latency`` (seed 2, figure ``replay_latency_cycles``) measured
+3 cycles over 50 such replays, the replays behind 12 and 40 released queue
+positions among them. Over the twelve runs the largest latency was
+6 cycles, in run ``offsets``, for an entry written one cycle after its
+wakeup and decided four cycles after its write. Entries not yet read ahead
+at their wakeup took 4 to 6 cycles. The same runs with seeds 101 to 120
+(240 runs) measured 6 cycles at most. With the read-ahead the queue
+replays one group per cycle.
 
 4. Timing of the macros
 =======================

@@ -153,9 +153,10 @@ specification that it enforces.
         tracker full while untagged, within four cycles of a replay
         miss, with a pending operand or a store within five cycles
         of a load
-   8    Replay takes exactly 3 cycles from the fill wakeup under the  4.6
-        conditions of the latency table, and otherwise at most 5
-        cycles plus one per queue write in cycles 1 to 3
+   8    Every replay whose misses are tagged, and before which no     4.6
+        older entry replays from its wakeup or its write on, takes
+        exactly 3 cycles under the conditions of the latency table,
+        and is otherwise decided within the bound of section 4.6
    9    Register reads and writes, loads and stores follow program    2.3, 4.5
         order (section 2.2 of this plan)
    10   ``sts_error`` rises within four cycles of a protocol error,   4.7
@@ -197,8 +198,9 @@ listed below with what they drive and the figure that they print.
                       wakeup, a store phase between two load phases
    ``replay_latency`` Isolated misses with fills long after and      ``replay_latency_cycles``
                       shortly after the queue write, the oldest of
-                      five outstanding misses filled first, then
-                      light random traffic
+                      five outstanding misses filled first, 12 and
+                      40 released positions ahead of a replay after
+                      replay misses, then light random traffic
    ``hazards``        Register walk and held walk over all 191
                       registers, guard rewrite behind a miss, held
                       reader and writer, wide reader, youngest
@@ -250,6 +252,17 @@ behind it. The older group replays while the second load still waits, and
 a writer of the register that follows must be deferred, because the
 younger reader still holds it.
 
+The released-positions sequence of ``replay_latency`` runs with three and
+with ten rounds. A load X misses at its first issue and again at each
+replay, with its wakeup 60 cycles after each miss report. Before each of
+X's wakeups, four groups issue a load that misses on one shared line, so
+they replay behind X and hit, and their four positions are released but
+stay in use behind X. A load W queued behind them all replays behind X's
+last miss and misses again. X is filled in the cycle of its last miss and
+hits, and W's wakeup comes nine cycles after its rewrite, so the latency
+table applies to W with 12 or 40 released positions ahead of it. The data
+cache model takes these outcomes from a list per cache line.
+
 The full-tracker sequence of ``tracker_full`` runs once from reset and
 again after the limit has been written back to eight. Ten groups with two
 missing loads each arrive back to back, followed by a reader of the first
@@ -271,20 +284,22 @@ nothing.
 over a 500-cycle window of the workload's first load phase, and the run
 fails below 100. ``replay_latency_cycles`` is the largest latency measured
 from ``ld_fill_valid`` to the replayed group at the issue port, over the
-replays that met no contention, and the run fails when none was measured.
+replays judged by check 8 that met no queue write in cycles 1 to 3 and no
+hold by replay rule 1 or 2. Every run that measured such a replay prints
+it, and the sign-off goal reads the figure of ``replay_latency``, which
+fails when no replay was judged or none took the path of the latency
+table.
 
 5. Limits of the bench
 ======================
 
 The exact cycle of a replay is checked only under the conditions of the
 latency table, and a replay of a deferred entry that needs no fill is
-bounded only by the drain and the progress timeout. A replay latency is
-judged only for the entry that is oldest in replay order when its last fill
-wakeup arrives, or when it is written after that wakeup. An entry that
-becomes the oldest later, because older entries replayed after its wakeup,
-gets no latency bound at all. The model also drops the exact three-cycle
-expectation when a replay was decided in either of the two cycles before
-the wakeup, a condition that the latency table does not list. Stall checks
+bounded only by the drain and the progress timeout. A replay before which
+an older entry replayed from its wakeup on is contention, and gets no
+latency bound. So does an entry with a miss that the model cannot tell
+tagged from untagged, or with an untagged miss, since no wakeup of its own
+releases it. The model prints the count of both kinds for each run. Stall checks
 use the certain and possible ranges of section 2.1, so a stall is accepted
 whenever a replay candidate could be present or the tracker count is within
 its open cycle. ``sts_idle`` and ``sts_error`` are checked with the margins
