@@ -444,8 +444,8 @@ made in cycle d-1. The queue is empty when no entry is queued or waiting
 for the report of its replay, even if the oldest position has not yet
 passed every released entry.
 
-Each missing load takes a miss tracker entry, which records its fill tag,
-queue position and slot. A miss that finds ``TRACKER_LIMIT`` entries in
+Each missing load takes a miss tracker entry, which records its fill tag
+and queue position. A miss that finds ``TRACKER_LIMIT`` entries in
 use is written as untagged. A fill wakeup frees every entry with its tag.
 A miss does not take an entry that a wakeup frees in the cycle in which
 the miss is processed (a wakeup presented in the same cycle as the miss

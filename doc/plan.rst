@@ -28,9 +28,9 @@ estimates that the first synthesis replaces.
    ========================= ============================================= ================================= ===========
    Unit                      Function                                      Main state                        Est. cells
    ========================= ============================================= ================================= ===========
-   Bundle input and buffer   Registers ``bnd_data``, writes it into the    Input register I and prefetch     2,000
-                             bundle buffer, reads groups in order into     register P (2 x 256 flops),
-                             P                                             7-bit pointers
+   Bundle input and buffer   Registers ``bnd_data``, writes it into the    Input register I, skid register   2,000
+                             bundle buffer, reads groups in order into     and prefetch register P
+                             P                                             (3 x 256 flops), 7-bit pointers
    Decision stage            Group register G, replay register R, early    G 256, R 2 x 512, registered      10,000
                              operand lookup, outcome issue, stall or       operand states
                              defer
@@ -317,7 +317,8 @@ chains needed about one hold buffer for each scan flop.
 
 The clock gates are ASAP7 ICG cells behind a wrapper, with their test
 enable driven from ``scan_en`` so that every gated flop shifts. They gate
-G, P, O, R, the issue history and the data flops of each fill stage. Valid
+I, the skid register, P, G, O, R, the issue history with its captures and
+the data flops of each fill stage. Valid
 flops are never gated, because a gated valid flop would hold its last
 value and repeat a fill beat.
 
