@@ -200,7 +200,9 @@ listed below with what they drive and the figure that they print.
                       shortly after the queue write, the oldest of
                       five outstanding misses filled first, 12 and
                       40 released positions ahead of a replay after
-                      replay misses, then light random traffic
+                      replay misses, replay streams across 136 and
+                      128 released positions, then light random
+                      traffic
    ``hazards``        Register walk and held walk over all 191
                       registers, guard rewrite behind a miss, held
                       reader and writer, wide reader, youngest
@@ -263,6 +265,16 @@ hits, and W's wakeup comes nine cycles after its rewrite, so the latency
 table applies to W with 12 or 40 released positions ahead of it. The data
 cache model takes these outcomes from a list per cache line.
 
+The stream sequence of ``replay_latency`` builds the same released
+positions behind X with X's wakeups 30 cycles after each miss, first with
+X at queue position 250 and 34 rounds, so that the 136 released positions
+run across the end of the queue, then with X at position 4 and 32 rounds.
+Loads are first written and released until the next write falls at X's
+position. Four loads E1 to E4 queued behind the released positions are
+filled between X's last missing replay and its rewrite, so after the
+rewrite the read-ahead must pass the released positions at once. The run
+fails unless E1 to E4 replay in the four cycles after X.
+
 The full-tracker sequence of ``tracker_full`` runs once from reset and
 again after the limit has been written back to eight. Ten groups with two
 missing loads each arrive back to back, followed by a reader of the first
@@ -310,7 +322,8 @@ second edge after ``l2_rst_n`` rises may be passed or dropped, as the
 specification allows, so a synchronizer that releases one edge early is
 not detected. The specification requires replayable entries to replay in consecutive
 cycles (interface specification, section 4.6), but the bench checks this
-only where the resets inside replays need one such pair. The data cache
+only in the stream sequence and where the resets inside replays need one
+such pair. The data cache
 model has eight lines, so at most eight fills are in flight, and the
 untagged misses of the full-tracker sequence share their tags with tagged
 misses.
