@@ -328,7 +328,8 @@ model has eight lines, so at most eight fills are in flight, and the
 untagged misses of the full-tracker sequence share their tags with tagged
 misses.
 
-The mutant draw of the sign-off command leaves three survivors. A
+The mutant draw of the sign-off command leaves three survivors in ``make
+mutants`` at commit ``4e51977``. A
 synchronizer that releases ``l2_rst_n`` one edge early is allowed by the
 second-or-third-edge rule above. An inverted bit of the history stamp
 still gives eight distinct stamps for a five-stage history, so it changes
