@@ -182,13 +182,13 @@ d+5, and the entries read ahead into R are discarded and read again from
 the new replay position (interface specification, section 4.6).
 
 The read pointer rests on a queued position or on the tail. After each
-read it moves straight to the next queued position before the tail, found
-by a lowest-set-bit search over the 256 queued bits from the position
-after it, with a second search from position 0 for the wrap. Released
-positions and entries waiting for the report of their replay therefore
-cost no cycle, however many lie between two queued entries. The search
-feeds only the pointer register, and the macro address is still taken
-from the register.
+read it moves straight to the next queued position before the tail. Two
+lowest-set-bit searches over the 256 queued bits find it, one above the
+pointer and one from position 0 for a tail a lap ahead, and each find is
+kept only before the tail. Released positions and entries waiting for the
+report of their replay therefore cost no cycle, however many lie between
+two queued entries. The search feeds only the pointer register, and the
+macro address is still taken from the register.
 
 3. Memories
 ===========

@@ -137,38 +137,43 @@ module isu_replay_queue
   // positions and positions waiting for their report cost no cycle. Between
   // scan and the tail, queued bits change only by a rewrite, which sets scan
   // from rewind_pos instead.
-  logic [QPTR_W-1:0]     scan_from;
-  logic [QUEUE_SIZE-1:0] at_or_above;
-  logic [QPOS_W-1:0]     first_above;
-  logic [QPOS_W-1:0]     first_any;
-  logic                  found_above;
-  logic                  found_any;
-  logic [QPOS_W-1:0]     found_off;
+  // Positions above scan are searched first, then from position 0 when the
+  // tail is a lap ahead. Either find is kept only before the tail, since the
+  // oldest entries still queued may lie above it.
+  logic [QUEUE_SIZE-1:0] above_scan;
+  logic [QPOS_W-1:0]     first_high;
+  logic [QPOS_W-1:0]     first_low;
+  logic                  found_high;
+  logic                  found_low;
+  logic                  tail_ahead;
+  logic                  high_kept;
+  logic                  low_kept;
   logic [QPTR_W-1:0]     scan_next;
-
-  assign scan_from = scan + 1'b1;
 
   always_comb begin
     for (int i = 0; i < QUEUE_SIZE; i++) begin
-      at_or_above[i] = (QPOS_W'(i) >= scan_from[QPOS_W-1:0]);
+      above_scan[i] = (QPOS_W'(i) > scan[QPOS_W-1:0]);
     end
   end
 
-  isu_first_set u_first_above (
-    .bits  (queued & at_or_above),
-    .found (found_above),
-    .index (first_above)
+  isu_first_set u_first_high (
+    .bits  (queued & above_scan),
+    .found (found_high),
+    .index (first_high)
   );
 
-  isu_first_set u_first_any (
+  isu_first_set u_first_low (
     .bits  (queued),
-    .found (found_any),
-    .index (first_any)
+    .found (found_low),
+    .index (first_low)
   );
 
-  assign found_off = (found_above ? first_above : first_any) - scan_from[QPOS_W-1:0];
-  assign scan_next = (found_any && ({1'b0, found_off} < (tail - scan_from)))
-                     ? scan_from + {1'b0, found_off} : tail;
+  assign tail_ahead = (scan[QPOS_W] != tail[QPOS_W]);
+  assign high_kept  = found_high && (tail_ahead || first_high < tail[QPOS_W-1:0]);
+  assign low_kept   = found_low && tail_ahead && (first_low < tail[QPOS_W-1:0]);
+  assign scan_next  = high_kept ? {scan[QPOS_W], first_high}
+                    : low_kept  ? {!scan[QPOS_W], first_low}
+                    : tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
