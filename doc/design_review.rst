@@ -253,9 +253,12 @@ The findings on area, pins, timing and power are listed below.
      - The match is registered first, for a latency of 3 cycles with the
        entry read ahead and 5 without (block specification, sections 2.3
        and 7, and interface, section 4.6).
-     - ``replay_latency`` (3 cycles); ``signoff`` timing of run R
-     - passing, the latency is 3 cycles and setup passes at +0.06 ps in
-       run R
+     - ``replay_latency`` (3 cycles under the latency table); ``signoff``
+       timing of run R
+     - partial, the testbench at commit ``b6f8ec8`` measures 3 cycles
+       under the latency table's conditions and 6 at most without
+       contention, and setup passed at +0.06 ps in run R, on release 1.0's
+       RTL; the current RTL has no routed layout (run W)
    * - B5
      - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
        the stock style.

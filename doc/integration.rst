@@ -9,6 +9,12 @@ from the L2 to the data cache passes through it from north to south. The
 port behaviour is given in the Kallavesi-ISU interface specification. These
 notes give what is needed to place and connect the block in the SoC.
 
+The figures below are those of release 1.0 (run R). Its RTL misses the
+replay latency target after replay misses, with up to about one cycle per
+released queue position ahead of the replayed entry, so release 1.0 does
+not meet the requirements. The RTL that mends it has no signed-off layout
+yet, and its views will replace these figures when it has.
+
 1. Instance
 ===========
 

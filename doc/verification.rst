@@ -328,11 +328,16 @@ model has eight lines, so at most eight fills are in flight, and the
 untagged misses of the full-tracker sequence share their tags with tagged
 misses.
 
-The mutant draw of the sign-off command leaves three survivors in ``make
-mutants`` at commit ``4e51977``. A
-synchronizer that releases ``l2_rst_n`` one edge early is allowed by the
-second-or-third-edge rule above. An inverted bit of the history stamp
-still gives eight distinct stamps for a five-stage history, so it changes
-no output, although this was not proved in the time allowed. A disabled
-read-ahead bypass slows only entries written at or after their fill
-wakeup, for which the specification gives a bound and no exact latency.
+The mutant draw of the sign-off command leaves four survivors in ``make
+mutants`` at commit ``b6f8ec8``. A synchronizer that releases
+``l2_rst_n`` one edge early is allowed by the second-or-third-edge rule
+above. An inverted bit of the history stamp still gives eight distinct
+stamps for a five-stage history, so it changes no output, although this
+was not proved in the time allowed. A disabled read-ahead bypass slows
+only entries written at or after their fill wakeup, for which the
+specification gives a bound and no exact latency. An inverted bit of the
+4-to-16 predecoder in G's pending set adds or drops bits for the IDs 0xF0
+to 0xFF only. The scoreboard holds no such ID, and no read or write mask
+can contain one, because sources are general registers and guards are
+predicates, so it changes no output either. This was read from the RTL,
+not proved.

@@ -46,6 +46,8 @@ database. A dash marks a figure the run did not reach.
    V     1 GHz, GDS, whole       73,196     +47.8     0       +14.4    0        0     18,635
          sign-off of both
          grades; two ECO rounds
+   W     Read pointer change;    75,813     -336.7    --      -9.0     0        --    --
+         global route, stopped
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -81,4 +83,6 @@ The records are:
   at the clock port, and placement routability with the router's derating
 - `run_v.rst <run_v.rst>`_ second 1 GHz attempt: port registers and
   SRAMs on clock branches of their own, then ``make signoff``
+- `run_w.rst <run_w.rst>`_ the read pointer change: congestion detours at
+  global route stop the run, and a trial of the shorter search
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

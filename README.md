@@ -17,145 +17,108 @@ and the M2 to M7 routing drawn light.*
 
 ## Targets and results
 
-The block is **signed off** and released as 1.0 (section below). Its
-figures come from run R, the release run: `make signoff RECORD=1` from a
-clean checkout with an empty build folder at commit `cd63201`, which ran
-every stage with nothing by hand (synthesis, the frozen floorplan, grid,
-scan, placement, clock tree, global and detailed route, the routed ECO,
-threshold swaps, the final stage and GDS) and ended in `SIGNOFF PASS` for
-`kallavesi_isu`, with `signoff/pending` empty and every own check passing
-(record in `runs/run_r.rst`).
+The RTL at this commit is **not signed off**. The read pointer of the
+replay queue changed after release 1.0 (block specification, section 2.4,
+commits `2f5de82` and `b6f8ec8`), because release 1.0's RTL misses the
+replay latency target after replay misses (below). The first layout run of
+the changed RTL, run W at `09dbbd7`, was stopped in its global route stage
+(record W), and no layout of the current RTL has been routed. The layout
+figures below are therefore those of release 1.0 (run R) and of run V,
+both built from the RTL before the change; the testbench figures and the
+trial placement are of the current RTL.
 
-| Target | Limit | 900 MHz, release 1.0 (run R, `cd63201`) | 1 GHz grade, not yet released (run V, layout at `c2cdbec`, `signoff` by grade) |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C | slack >= 0 | +0.06 ps, routed and extracted (no margin), `signoff` | +47.8 ps (the same layout at 900 MHz: +158.8 ps) |
-| Hold, FF | slack >= 0 | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
-| Signal slew | <= 320 ps | none over; worst 312.2 ps at SS, `signoff` | none over |
-| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
-| Starting utilization | 50% | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
-| Die area at RTL freeze | <= 33,000 um2 | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
-| SLVT share | <= 25% of cells | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
-| Static IR drop, bump feed points | <= 2% per rail | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
-| IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V; release 1.0's layout at 1 GHz (run T): mesh 0.859%, 1.124% (over), lower layers 0.809%, 0.830% |
-| Fill wakeup to replayed group | <= 6 cycles | 3 cycles measured on the read-ahead path (all 37 judged replays); the 5 cycles of an entry not yet read ahead is the bound that the reference model checks on every replay, not a measured figure; testbench `replay_latency`, seed 2 | 3 cycles, the same RTL and bench |
-| Throughput | one group per cycle | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles |
-| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
-| Cells | about 50,000 planned, 100,000 ceiling | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
-| Power on the workload | no limit of its own; it sets the static drop | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
-| Testbench, coverage, mutants, gate simulation | pass | pass (three mutant survivors, verification plan section 5), `signoff` | pass |
-| DRC, LVS, routing, equivalence | pass | pass, `signoff` | pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V, record section 6), the grade's first row in `runs/signoff.csv`; not yet from a clean checkout, and no `--release` run of the grade |
+| Target | Limit | Current RTL (`b6f8ec8`) | Release 1.0 (run R, `cd63201`, 900 MHz) | 1 GHz grade on release 1.0's RTL (run V, layout at `c2cdbec`) |
+|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C | slack >= 0 | no routed layout; trial placement +84.0 ps at 1 GHz on ideal clocks (run W's placement of `09dbbd7`: +33.3 ps; global route estimate -1,092 ps before repair, record W) | +0.06 ps, routed and extracted (no margin), `signoff` | +47.8 ps (the same layout at 900 MHz: +158.8 ps) |
+| Hold, FF | slack >= 0 | not built | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
+| Signal slew | <= 320 ps | not built | none over; worst 312.2 ps at SS, `signoff` | none over |
+| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | not built; in the trial clock tree the earliest `core_clk` port register lies 73.4 ps before the mean (limit 50 ps at 1 GHz) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
+| Starting utilization | 50% | 50.7% at the floorplan of the trial build (the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
+| Die area at RTL freeze | <= 33,000 um2 | the same frozen outline | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
+| SLVT share | <= 25% of cells | 9.7% at the trial placement | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
+| Static IR drop, bump feed points | <= 2% per rail | not built | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
+| IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | not built | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V |
+| Fill wakeup to replayed group | <= 6 cycles | 6 cycles, the largest latency over the replays that the reference model judged without contention or hold in run `replay_latency` (`make mutants` at `b6f8ec8`, `bench_replay_latency_cycles`); 3 cycles under the conditions of the latency table, including 12 and 40 released queue positions ahead; 6 cycles at most over the twelve runs and 240 seeded runs | misses it: 9 cycles with 12 released queue positions and 37 with 40 after replay misses, where the latency table gives 3 (testbench at `09dbbd7` on the RTL before `2f5de82`); its own testbench judged too few replays to see this | the same RTL as release 1.0 |
+| Throughput | one group per cycle | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles |
+| Withdrawn shapes in netlist and GDS | none | not built | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
+| Cells | about 50,000 planned, 100,000 ceiling | 75,806 after synthesis of the trial build | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
+| Power on the workload | no limit of its own; it sets the static drop | not built | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
+| Testbench, coverage, mutants, gate simulation | pass | bench, coverage and mutants pass (four mutant survivors, verification plan section 5); gate simulation needs a netlist of the full flow, not run | pass (three mutant survivors), `signoff` | pass |
+| DRC, LVS, routing, equivalence | pass | not built | pass, `signoff` | pass |
+| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V), not from a clean checkout |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
-views, derated by 10%, and are estimates.
+views, derated by 10%, and are estimates. The trial build of the current
+RTL ran `make place` and `make cts` with six threads in a scratch folder
+(record W, section 5).
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models of the replay rules,
-the full-size RTL, frozen at commit `49f9170` (block specification, section
-10), the self-checking testbench and reference model with coverage and
-mutants passing, the constraints for both modes, the outline frozen at
-RTL freeze, the flow from synthesis through a routed ECO with a load
-split on extracted slew and threshold swaps to a GDS, the scan chains
-ordered by clock leaf, the scan shift simulation through all eight chains
-of the routed netlist, the four-state reset simulation, the target
-checks and the hand-off views. CI places without timing
-(`make place-quick`).
+the full-size RTL, frozen at commit `49f9170` and changed since only in
+the replay queue's read pointer (block specification, section 10), the
+self-checking testbench and reference model with coverage and mutants
+passing, the constraints for both modes, the outline frozen at RTL
+freeze, the flow from synthesis through a routed ECO with a load split on
+extracted slew and threshold swaps to a GDS, the scan chains ordered by
+clock leaf, the scan shift simulation through all eight chains of the
+routed netlist, the four-state reset simulation, the target checks and
+the hand-off views. CI places without timing (`make place-quick`).
 
 `signoff` is the project's sign-off command and is needed to build and
 judge the block. Its own checks are not repeated by the project's scripts.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `cd63201`. At that commit, in fresh clones:
+Release 1.0 is commit `cd63201`, built by run R: `make signoff RECORD=1`
+from a clean checkout ended in `SIGNOFF PASS`, `signoff --release` passed
+every release bar, and `make views` built the hand-off views (record R).
+Its RTL misses the replay latency target after replay misses (the targets
+table above), so release 1.0 does not meet the requirements and must be
+replaced. Release 1.1, with the changed read pointer and the 1 GHz grade,
+is not made: it needs one `make signoff` from a clean checkout at one
+commit that ends in `SIGNOFF PASS`, then `--release` for each grade,
+`make views` and CI at that commit.
 
-- run R, `make signoff RECORD=1 NUM_CORES=8 THREADS=8` with an empty build
-  folder, ended in `SIGNOFF PASS` in 4 h 29 min on eight threads.
-- `signoff run signoff/kallavesi_isu.toml --release` on run R's build
-  then passed every release bar, the record of 17 figures against run R's
-  row of `runs/signoff.csv` included.
-- `make views` built every hand-off view from run R's final database, the
-  LEF abstract read back in a fresh session with pin access from a parent
-  for all 2,189 signal pins, and every port group within its budget at
-  every corner (least margin 115.7 ps, `iss_` at SS).
-- `.ci/run` passed 7 of 7 in 616 s with an empty HOME.
+The flow closes the block at the 1 GHz grade's constraints. Its results
+do not repeat exactly from run to run: the cell mirroring at the end of
+placement and of the clock tree stage flips a few cells differently in
+each run, and the later stages follow (integration notes, section 8).
 
-The commits after `cd63201` hold run R's record, its row of
-`runs/signoff.csv` and the documents brought to it. The figures of this
-README were compared line by line with run R (record R, section 5).
+These items are open, each with its cause in the run records:
 
-Release 1.0 said that `make signoff` rebuilds the block from its
-checkout and the installed tools. It does not: on another machine of the
-same installation, `make signoff NUM_CORES=8 THREADS=8` at the flow
-inputs of `cd63201` stopped after 44 minutes in the global routing stage,
-where the incremental route after `repair_design` ended one track over
-capacity in a few gcells (GRT-0116), with no fallback. The cause is that
-the flow's results do not repeat exactly from run to run: the cell
-mirroring at the end of placement and of the clock tree stage flips a few
-cells differently in each run, even on one machine at one thread count,
-and the later stages follow (integration notes, section 8). Commit
-`3cbbb67` gives every incremental global route of the flow a fallback to
-a whole route with congestion iterations; run S, at that commit,
-reproduced the stop of the other machine and took the fallback.
-
-Release 1.0.1 is not made. Run S, `make signoff RECORD=1 NUM_CORES=6
-THREADS=6` from a clean checkout at `3cbbb67` (detailed routing at the
-flow's fixed eight threads), ran every stage and ended in `SIGNOFF FAIL`:
-setup (+5.6 ps at the ECO's estimate) and hold passed, but after the
-routed ECO's two rounds two signal pins keep a slew of 322.3 ps against
-the 320 ps limit (`_112816_/A2`, `_112102_/A`). So the block has less
-margin than release 1.0 states: a rebuild whose results move a little
-does not close on its own. The miss stands in `signoff/pending` and is the
-first item of the 1 GHz grade's work (record S). Release 1.0 at
-`cd63201`, built by run R, remains the signed-off release.
-
-The flow after release 1.0 closes the block at the 1 GHz grade's
-constraints for release 1.1, which is not made yet: placement is
-repaired towards the grade's placement gate of +117 ps (it reaches
-+71.2 ps, records U and V), the clock tree and global route
-stages keep 60 ps of setup margin through hold repair, placement judges
-routability with the global router's layer derating (record U, first
-attempt, taken to global route, and a detailed route whose extracted
-result was lost with its machine), and the port registers that the tree
-clocks late and the twelve SRAMs hang on clock branches of their own
-(record V, second attempt). On run V's layout, built at `c2cdbec`, every
-sign-off check of both grades passes: `make signoff` ends in `SIGNOFF
-PASS` for 900 MHz, with +158.8 ps of setup, and for 1 GHz, with
-+47.8 ps of setup and +14.4 ps of hold, VSS at 1.987% of the 2% limit.
-Release 1.1 is not made yet: run V was not built from a clean checkout
-and its `--release` runs are not done (record V, section 7). `make
-signoff` at a later commit therefore builds another layout than release
-1.0's; release 1.0 is built from a checkout of `cd63201`.
-
-These items stay open at 1.0, each with its cause in the run records:
-
-- Setup margin: +0.06 ps at SS. Each routed ECO round loses 40 to 50 ps
-  against its own estimate (runs L, M and R), because repair re-estimates
-  every net that it touches from placement, and the threshold swap stage
-  had nothing left to do.
-- Hold margin: +4.4 ps at FF inside the block. A parent that reads the
-  block flat can see internal hold a few picoseconds worse (integration
-  notes, section 2.1).
-- IR split: the M8 and M9 mesh adds 0.822% (VDD) and 1.059% (VSS) against
-  its 0.8% share in the block specification, section 5.4, although the
-  mesh is at the densest that M8 and M9 allow. Only more feed points than
-  the assumed bump map would lower it. The whole drop meets 2%.
-- Congestion: 47.6% of gcells at 85% or more of capacity at global route,
-  mostly scoreboard update and decision logic between the queue rows, and
-  global route needs 15 extra iterations to remove overflow.
-- Clock tree: `core_clk` sinks spread from 270 to 496 ps at SS on the
-  platform wire model, with the ungated register tree behind three root
-  delay buffers (run L, section 3; the same tree in run R).
+- Sign-off of the current RTL. Run W's global route of the first read
+  pointer (`09dbbd7`) needed 55 extra congestion iterations, with 48.7%
+  of gcells at 85% or more of capacity and 3.1% over, and the detours
+  around the congested core made a few nets four to six times longer than
+  their pins' bounding box, so setup on global route estimates started at
+  -1,092 ps and repair stopped improving at -336.7 ps at 1 GHz (record W).
+  The search of `b6f8ec8` is shorter and smaller (trial placement
+  +84.0 ps), but its global route has not been judged.
+- Congestion: the core between the queue rows and the decision logic west
+  of them is the most crowded part of the block in every run (44.4% of
+  gcells at 85% or more in run V, 48.7% in run W).
+- Setup margin of release 1.0: +0.06 ps at SS, and hold +4.4 ps at FF;
+  each routed ECO round lost 40 to 50 ps against its own estimate (runs L,
+  M and R).
+- Power and IR at 1 GHz: VSS at 1.987% of the 2% limit in run V; clock
+  gating of the scoreboard and tracker registers is not done.
+- IR split: the M8 and M9 mesh adds 0.822% (VDD) and 1.059% (VSS) in
+  release 1.0 against its 0.8% share in the block specification, section
+  5.4. The whole drop meets 2%.
+- Clock tree: `core_clk` sinks spread from 270 to 496 ps at SS in
+  release 1.0; in the trial clock tree of the current RTL the earliest
+  `core_clk` port register lies 73.4 ps before the mean, over the 50 ps
+  limit of the 1 GHz grade.
 - The fill fences of the block specification, section 5.2, were not
   built. The placer keeps both fill stages under the fill pins without
   them.
-- Synthesis gives about 73,200 cells against the planned 50,000, because
+- Synthesis gives about 75,800 cells against the planned 50,000, because
   the scoreboard lookups for four candidate groups dominate.
-- The routed ECO's incremental global route writes its congestion report
-  to a file named by the control character 0x04 in the checkout's root
-  instead of the name given (run M, section 2). From `3cbbb67` on, no
-  incremental route is given a report file and `.gitignore` covers the
-  name.
+- The routed ECO's incremental global route once wrote its congestion
+  report to a file named by the control character 0x04 (run M, section
+  2); from `3cbbb67` on no incremental route is given a report file, and
+  a minimal reproduction was not made.
 - The weaknesses of the testbench are listed in the verification plan,
   section 5.
 
