@@ -64,7 +64,8 @@ at their wakeup took 4 to 6 cycles. The same runs with seeds 101 to 120
 (240 runs) measured 6 cycles at most. From commit ``4e51977`` run
 ``replay_latency`` also drives replay streams across released positions,
 and its figure is 6 cycles, for a load filled in the cycle of its miss
-report and so written one cycle after its wakeup. With the read-ahead the
+report and so written one cycle after its wakeup. The read pointer of
+commit ``b6f8ec8`` gives the same figures in all 252 runs. With the read-ahead the
 queue replays one group per cycle.
 
 4. Timing of the macros
