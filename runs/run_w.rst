@@ -165,12 +165,32 @@ The earliest ``core_clk`` port register of the trial's tree lies 73.4 ps
 before the mean, over the grade's 50 ps limit (run W: 37.9 ps); the
 tree's branches move only registers that are late.
 
+The first route of the stage, repeated on the trial's clock tree database
+as in section 4.1 (eight threads), needed 20 extra iterations in place of
+55 and took 22 min, but its estimates are no better before repair:
+
+.. code-block:: text
+
+   Startpoint: u_history.last[44]$_DFF_P_
+   Endpoint: u_replay_queue.u_r1_gate.u_icg
+       58   55.62  115.02  485.44 1309.47 v place11935/Y (BUFx6f_ASAP7_75t_SL)
+        1   75.93  806.83  158.10 1529.71 ^ _135279_/Y (OAI22x1_ASAP7_75t_SL)
+                  1275.45  364.87 1894.58 ^ u_replay_queue.u_r1_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                                  -932.33   slack (VIOLATED)
+   wns max -932.33
+   tns max -209913.53
+
+The same kind of stretched net leads the list. Run V's record gives only
+the end of its stage's repair (+8.6 ps), not the estimate before it, so
+the two routes cannot be compared at this point, and whether repair
+converges on the trial was not run.
+
 6. Not done
 ===========
 
 No database of run W exists after the clock tree stage, so no detailed
 route, ECO, sign-off or view was made, and no figure of the targets
-table comes from this run. The trial's global route was started on its
-clock tree database and had not ended when this record was written, so
-whether ``b6f8ec8`` routes without the detours is not known. The
-congestion of the core is the next work before a release run.
+table comes from this run. The trial's global route was not repaired, so
+whether ``b6f8ec8`` closes after repair is not known. The congestion of
+the core, and the nets that its detours stretch, are the next work before
+a release run.

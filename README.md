@@ -94,7 +94,9 @@ These items are open, each with its cause in the run records:
   their pins' bounding box, so setup on global route estimates started at
   -1,092 ps and repair stopped improving at -336.7 ps at 1 GHz (record W).
   The search of `b6f8ec8` is shorter and smaller (trial placement
-  +84.0 ps), but its global route has not been judged.
+  +84.0 ps), and its first route needed 20 extra iterations, but its
+  estimates before repair were no better (-932.3 ps, the same kind of
+  stretched net), and its repair was not run.
 - Congestion: the core between the queue rows and the decision logic west
   of them is the most crowded part of the block in every run (44.4% of
   gcells at 85% or more in run V, 48.7% in run W).
