@@ -180,6 +180,19 @@ as in section 4.1 (eight threads), needed 20 extra iterations in place of
    wns max -932.33
    tns max -209913.53
 
+Its congestion map is no lighter than run W's, and it has a crowded strip
+along the north edge west of the queue rows that run W's lacks:
+
+.. code-block:: text
+
+   gcells       0 to 50%:    2793 (  2.8%)
+   gcells      50 to 70%:   16512 ( 16.4%)
+   gcells      70 to 85%:   27683 ( 27.5%)
+   gcells     85 to 100%:   50556 ( 50.3%)
+   gcells  100% and over:    3062 (  3.0%)
+
+.. image:: images/run_w_trial_congestion.png
+
 The same kind of stretched net leads the list. Run V's record gives only
 the end of its stage's repair (+8.6 ps), not the estimate before it, so
 the two routes cannot be compared at this point, and whether repair
