@@ -9,7 +9,9 @@
 # over in a few gcells, where the whole route of the same stage had none.
 #
 # finish_incremental_route ends the incremental route. When it ends over
-# capacity, the block is routed again whole with congestion iterations;
+# capacity, the block is routed again whole with up to 100 congestion
+# iterations (30 left 24 gcell edges over after global route repair on the
+# current RTL);
 # when that route still overflows, the database is written beside the
 # stage's results and the stage stops with the congestion report.
 #
@@ -27,7 +29,7 @@ proc finish_incremental_route {stage report} {
     }
     puts "$stage: incremental global route ends over capacity ([lindex [split $message \n] 0]),\
           routed again whole"
-    if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report -verbose} message]} {
+    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report -verbose} message]} {
         set failed $::env(FLOW_DIR)/${stage}_groute_failed.odb
         puts "$stage: whole global route still overflows, see $report; database in $failed"
         write_db $failed
