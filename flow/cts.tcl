@@ -786,8 +786,10 @@ read_sdc $::env(FUNC_SDC)
 
 # The platform bars every scan flop, which would leave each SDFH at the x1
 # drive it got from the swap, so SDFH sizes are opened to repair. The HB
-# delay cells stay barred: one of them takes 200 ps at SS, and hold repair
-# put them on nets whose other loads were on the decision loop.
+# delay cells stay barred outside the first hold repair pass
+# (flow/hold_repair.tcl): one of them takes 200 ps at SS, and hold repair
+# without that pass's setup margin put them on nets whose other loads were
+# on the decision loop.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*}
 
 # Scan enable and test mode are left free, so shift paths get hold repair.
@@ -806,7 +808,8 @@ set hold_margin 5
 set setup_margin 60
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+source flow/hold_repair.tcl
+repair_hold_two_pass $hold_margin $setup_margin
 
 # ============================================================================
 # Legalization

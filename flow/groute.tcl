@@ -84,20 +84,19 @@ finish_incremental_route groute $reports/5_1_congestion_design.rpt
 
 # The clock tree stage's 60 ps setup margin is kept here, so that the
 # margin before detailed route carries its loss.
-#
-# Timing repair runs inside an incremental route, which keeps the routes of
-# the nets that repair leaves alone. Routing the block again whole after
-# repair, with 30 iterations, ended with 24 gcell edges one track over
-# capacity on the current RTL (GRT-0116), all of them under the fill input
-# pins on the north edge among the fill data nets; the first route of the
-# same stage had none.
 set setup_margin 60
-global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+source flow/hold_repair.tcl
+repair_hold_two_pass $hold_margin $setup_margin
+
+# The block is routed again whole after timing repair. In run J the
+# incremental route after it ended with one gcell over capacity
+# (GRT-0116), where the full route had none; an incremental route has no
+# iterations of its own to remove overflow. In run Y an incremental route
+# around this repair ran 1 h 50 min on one thread without ending.
 detailed_placement
-finish_incremental_route groute $reports/5_1_congestion_timing.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_congestion_timing.rpt -verbose
 check_placement -verbose
 
 # ============================================================================
