@@ -258,8 +258,8 @@ The findings on area, pins, timing and power are listed below.
      - partial, the testbench at commit ``b6f8ec8`` measures 3 cycles
        under the latency table's conditions and 6 at most without
        contention, and setup passed at +0.06 ps in run R, on release 1.0's
-       RTL; the current RTL has no signed-off layout (runs W and X; run X
-       reached +5.1 ps at 1 GHz on global route estimates)
+       RTL; the current RTL has no signed-off layout (runs W, X and Y;
+       run X reached +5.1 ps at 1 GHz on global route estimates)
    * - B5
      - The queue rows at about 3.2 W/mm2 drop 2.6% to 5.4% on a grid of
        the stock style.

@@ -288,6 +288,10 @@ routing, which the flow pins at eight):
   hold buffers, repair and routes. Runs M and R differed by one cell after
   the clock tree and still ended in the same final netlist, DEF and SPEF;
   run S did not.
+- Runs X and Y, two clean-checkout makes of one RTL and flow at six
+  threads, wrote the same synthesized netlist and the same placement and
+  clock tree databases, byte for byte (``cmp``), so the mirroring does
+  not differ in every run.
 
 An incremental global route ends over capacity when such a difference
 puts one more wire into a full gcell. In release 1.0 the incremental

@@ -48,6 +48,12 @@ database. A dash marks a figure the run did not reach.
          grades; two ECO rounds
    W     Read pointer change;    75,813     -336.7    --      -9.0     0        --    --
          global route, stopped
+   X     Smaller reserves;       75,806     +5.1      0       -16.6    0        --    --
+         detailed route,
+         stopped
+   Y     Global route over       75,806     -23.7     -34.5   -30.4    0        --    --
+         capacity; two-pass
+         hold repair trial
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -87,4 +93,6 @@ The records are:
   global route stop the run, and a trial of the shorter search
 - `run_x.rst <run_x.rst>`_ the current RTL with smaller global route
   reserves: repair converges at global route, the detailed route slows
+- `run_y.rst <run_y.rst>`_ the current RTL's global route ends over
+  capacity under the fill input pins; hold repair in two passes
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

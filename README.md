@@ -20,14 +20,15 @@ and the M2 to M7 routing drawn light.*
 The RTL at this commit is **not signed off**. The read pointer of the
 replay queue changed after release 1.0 (block specification, section 2.4,
 commits `2f5de82` and `b6f8ec8`), because release 1.0's RTL misses the
-replay latency target after replay misses (below). The first layout run of
-the changed RTL, run W at `09dbbd7`, was stopped in its global route stage
-(record W). Run X built the current RTL through global route at
-`4036059` and was in its detailed route when this was written (record
-X); no layout of the current RTL has been signed off. The sign-off
-figures below are therefore those of release 1.0 (run R) and of run V,
-both built from the RTL before the change; the testbench figures and the
-stage figures of run X are of the current RTL.
+replay latency target after replay misses (below). No layout of the
+current RTL has been routed in full: run W was stopped in its global
+route stage, run X in its detailed route (records W and X), and in run Y
+the global route stage ended over capacity under the fill input pins
+until hold repair was split into two passes (`1f16d49`); with that change
+the stage was run only as a trial, from the placement of runs X and Y
+(record Y). The sign-off figures below are therefore those of release 1.0
+(run R) and of run V, both built from the RTL before the change; the
+testbench figures and the stage figures of run X are of the current RTL.
 
 | Target | Limit | Current RTL (RTL of `b6f8ec8`, run X at `4036059`) | Release 1.0 (run R, `cd63201`, 900 MHz) | 1 GHz grade on release 1.0's RTL (run V, layout at `c2cdbec`) |
 |---|---|---|---|---|
@@ -50,10 +51,11 @@ stage figures of run X are of the current RTL.
 | Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V), not from a clean checkout |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
-views, derated by 10%, and are estimates. Run X ran `make signoff
-RECORD=1` in a fresh clone with an empty build folder; the clone was moved
-forward twice during the run, each time in files of stages that had not
-started (record X).
+views, derated by 10%, and are estimates. Runs X and Y each ran `make
+signoff RECORD=1` in a fresh clone with an empty build folder; each clone
+was moved forward during the run in files of stages that had not started
+(records X and Y). Run Y repeated run X's synthesized netlist, placement
+and clock tree database byte for byte.
 
 ## Status
 
@@ -85,31 +87,36 @@ views` and CI at that commit. The 1 GHz grade is judged on the same
 database and stays open wherever it fails.
 
 The flow closes the block at the 1 GHz grade's constraints. Its results
-do not repeat exactly from run to run: the cell mirroring at the end of
-placement and of the clock tree stage flips a few cells differently in
-each run, and the later stages follow (integration notes, section 8).
+need not repeat exactly from run to run: the cell mirroring at the end of
+placement and of the clock tree stage flipped a few cells differently in
+runs R and S, and the later stages followed (integration notes, section
+8); runs X and Y, at the same thread count, wrote the same databases
+through the clock tree.
 
 These items are open, each with its cause in the run records:
 
 - Sign-off of the current RTL. With the global route reserves of runs F
   to W (0.50 on M2, 0.35 on M3, 0.25 above), the router detoured nets
-  around the congested core to four to six times their pins' box, and
-  repair on the route's estimates did not converge (record W; record X,
-  section 3.1: -995 ps before repair, -177 ps after it). Run X kept less
-  in reserve (0.35, 0.25, 0.15): its global route stage ended at +5.1 ps
-  at 1 GHz, but its detailed route started from 52,569 violations (run V:
-  39,348) and ran far longer than run V's (record X, section 4). Run V's
-  stages took about six hours from synthesis to sign-off, so a whole
-  `make signoff` with such a detailed route takes longer. The flow at
-  this commit keeps the old reserves on M2 and M3 and 0.15 above them.
-  In a global route trial on run X's database their repair reached
-  +31.0 ps at 1 GHz (record X, section 5); the trial's whole route after
-  repair was not seen to end, and their detailed route has not been run.
+  around the congested core and repair on the route's estimates did not
+  converge (record W; record X, section 3.1). Run X kept less in reserve
+  (0.35, 0.25, 0.15): its global route stage ended at +5.1 ps at 1 GHz,
+  but its detailed route started from 52,569 violations (run V: 39,348)
+  and ran far longer than run V's (record X, section 4). With 0.50 and
+  0.35 kept on M2 and M3 and 0.15 above, run Y's global route stage ended
+  24 gcell edges over capacity after repair, all under the fill input
+  pins, where each fill data bit had three or four BUFx2 hold buffers
+  (record Y, section 2). With hold repair in two passes (`1f16d49`:
+  HB4xp67 delay cells first, only where 500 ps of setup slack stays) the
+  trial stage ended within capacity at -23.7 ps setup and -30.4 ps hold at
+  1 GHz on estimates (record Y, section 4). No make has run `1f16d49`; its
+  detailed route, routed ECO and sign-off are not known. A whole `make
+  signoff` took about six hours in run V.
 - Congestion: the core between the queue rows and the decision logic west
   of them is the most crowded part of the block in every run (44.4% of
   gcells at 85% or more in run V, 48.7% in run W, 31.7% in run X with its
   smaller reserves, on the same picture script); a strip on the north edge
-  west of the queue rows is the most crowded place in run X.
+  west of the queue rows is the most crowded place in run X. That strip
+  holds the fill input pins and their hold cells (record Y, section 2).
 - Setup margin of release 1.0: +0.06 ps at SS, and hold +4.4 ps at FF;
   each routed ECO round lost 40 to 50 ps against its own estimate (runs L,
   M and R).
