@@ -232,13 +232,21 @@ was started at 10:02 on the trial's global route database, in the same
 scratch folder, to see whether the router comes back to run V's time
 with these reserves. Its figures are added here as they come.
 
-6. Not done
+6. CI
+=====
+
+``.ci/run`` in a fresh clone at ``4c79b84`` passed 9 of 9 in 1,572 s,
+beside the detailed route trial. A first attempt, started under
+``env -i``, failed 6 of 9 because the flow's setup found no
+``FLOW_HOME`` in the emptied environment; that was the way it was
+started, not the checkout, and it is not counted.
+
+7. Not done
 ===========
 
 No make ran ``1f16d49``: the clock tree and global route figures of
 section 4 come from stages run by hand in a scratch folder on run X's
 placement, with the stage scripts of the commit. Run Y has no routed
 database from a make, no GDS, and no ``signoff`` verdict for either
-grade; the views and release bars did not run. CI was not run on the
-commits of this record. The stage figures are at 1 GHz, the grade that
+grade; the views and release bars did not run. The stage figures are at 1 GHz, the grade that
 the flow closes at.
