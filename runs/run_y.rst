@@ -230,7 +230,30 @@ The detailed route stage at ``1f16d49`` (its repair on the global
 routes, the router on eight threads, and the routed ECO that it sources)
 was started at 10:02 on the trial's global route database, in the same
 scratch folder, to see whether the router comes back to run V's time
-with these reserves. Its figures are added here as they come.
+with these reserves. Its repair on the global routes, to its 25 ps
+margin, read:
+
+.. code-block:: text
+
+   droute: before repair setup wns -23.7 ps, hold wns -30.4 ps, 46 slew violations
+   droute: after repair setup wns 25.6 ps, hold wns -30.4 ps, 0 slew violations
+
+The router's first iteration took 53 min on eight threads, with a peak
+of 34.1 GB, and ended with 41,546 violations (run X: 52,569 in 56 min;
+run V: 39,348), most of them end-of-line keep-out on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    426      0    250      0     73      0     41      0
+   EOL                  0   3241      0    420      0    272      0     30      0      0      0      0
+   Metal Spacing       78   1008      0   1812      0    690      0    123      0     17      0      6
+   Recheck             18   4267      0   2918      0    880      0    255      0     55      0      4
+   Short                0   2670     78    597     26    847     24    225     16    165      3     34
+   eolKeepOut           0  17220      0   1308      0   1299      0    150      0      0      0      0
+
+Run X's first iteration had 19,752 end-of-line keep-out markers on M2
+and 4,471 shorts there. Later iterations are added here as they come.
 
 6. CI
 =====
