@@ -253,7 +253,38 @@ run V: 39,348), most of them end-of-line keep-out on M2:
    eolKeepOut           0  17220      0   1308      0   1299      0    150      0      0      0      0
 
 Run X's first iteration had 19,752 end-of-line keep-out markers on M2
-and 4,471 shorts there. Later iterations are added here as they come.
+and 4,471 shorts there. The second iteration took 1 h 9 min, with a
+peak of 37.0 GB, and ended with 10,532 violations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    222      0     91      0     19      0      1
+   EOL                  0   1077      0    130      0    160      0     14      0      1      0
+   Metal Spacing       37    210      0    871      0    165      0     20      0      2      0
+   Recheck              3    273      0    170      0     16      0      0      0      0      0
+   Short                0    582     14    200      1    168      2     10      0      0      0
+   eolKeepOut           0   4908      0    436      0    668      0     58      0      3      0
+
+.. table:: Detailed route by iteration, runs V, X and the trial of run Y
+
+   ============================== ============== ============== ==============
+   Figure                         Run V          Run X          Run Y trial
+   ============================== ============== ============== ==============
+   Violations after iteration 0   39,348         52,569         41,546
+   Time of iteration 0            --             56 min         53 min
+   Violations after iteration 1   9,513          18,239         10,532
+   Time of iteration 1            --             about 85 min   69 min
+   Whole route                    1 h 17 min     not ended      not ended
+   ============================== ============== ============== ==============
+
+So with the two-pass hold repair the violation counts come back near
+run V's, but each of the first two iterations takes nearly as long as
+run V's whole route. The third iteration started at 12:23; the session
+ended before the route, the routed ECO or a sign-off of this database
+could run. If the later iterations follow run V's counts, the route alone
+takes three hours or more, and a whole ``make signoff`` of ``1f16d49``
+takes longer than run V's six hours.
 
 6. CI
 =====

@@ -108,9 +108,13 @@ These items are open, each with its cause in the run records:
   (record Y, section 2). With hold repair in two passes (`1f16d49`:
   HB4xp67 delay cells first, only where 500 ps of setup slack stays) the
   trial stage ended within capacity at -23.7 ps setup and -30.4 ps hold at
-  1 GHz on estimates (record Y, section 4). No make has run `1f16d49`; its
-  detailed route, routed ECO and sign-off are not known. A whole `make
-  signoff` took about six hours in run V.
+  1 GHz on estimates (record Y, section 4). No make has run `1f16d49`. Its
+  detailed route, tried on the trial's database, ended its first two
+  iterations with 41,546 and 10,532 violations (run V: 39,348 and 9,513)
+  but took 53 and 69 minutes for them, where run V's whole route took 77
+  (record Y, section 5); its end, the routed ECO and sign-off are not
+  known. A whole `make signoff` took about six hours in run V and will
+  take longer at `1f16d49`.
 - Congestion: the core between the queue rows and the decision logic west
   of them is the most crowded part of the block in every run (44.4% of
   gcells at 85% or more in run V, 48.7% in run W, 31.7% in run X with its
