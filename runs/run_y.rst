@@ -280,9 +280,10 @@ peak of 37.0 GB, and ended with 10,532 violations:
 
 So with the two-pass hold repair the violation counts come back near
 run V's, but each of the first two iterations takes nearly as long as
-run V's whole route. The third iteration started at 12:23; the session
-ended before the route, the routed ECO or a sign-off of this database
-could run. If the later iterations follow run V's counts, the route alone
+run V's whole route. The third iteration started at 12:23 and stood at
+70% with 9,724 violations after 35 min, when the trial was stopped at
+12:53, before the end of the session; the route, the routed ECO and a
+sign-off of this database did not run. If the later iterations follow run V's counts, the route alone
 takes three hours or more, and a whole ``make signoff`` of ``1f16d49``
 takes longer than run V's six hours.
 
