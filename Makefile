@@ -38,21 +38,21 @@ include scripts/checks.mk
 # Sign-off
 # ============================================================================
 
-# Whole run on the routed block for each grade, then the project's own
-# checks. The own checks run even when the command fails, and the target
-# then fails with the command's status. RECORD=1 writes the run's figures to
+# Whole run on the routed block of the 900 MHz grade, then the project's
+# own checks, then the whole run of the 1 GHz grade on the same database.
+# Every step runs even when an earlier one fails, and the target then fails
+# with the last failing status. RECORD=1 writes the runs' figures to
 # runs/signoff.csv.
-# One database is judged with both grades' configurations, 900 MHz first.
-GRADE_CONFIGS := $(CONFIG) signoff/$(TOP)_1ghz.toml
+GRADE_1GHZ := signoff/$(TOP)_1ghz.toml
+SIGNOFF_GRADE = signoff run $(1) -j $(THREADS) $(if $(RECORD),--record) \
+	| tee build/logs/signoff_$(basename $(notdir $(1))).log || status=$$?;
 
 signoff: gds
 	mkdir -p build/logs
 	set -o pipefail; status=0; \
-	for config in $(GRADE_CONFIGS); do \
-	    signoff run $$config -j $(THREADS) $(if $(RECORD),--record) \
-	        | tee build/logs/signoff_$$(basename $$config .toml).log || status=$$?; \
-	done; \
+	$(call SIGNOFF_GRADE,$(CONFIG)) \
 	$(MAKE) checks || status=$$?; \
+	$(call SIGNOFF_GRADE,$(GRADE_1GHZ)) \
 	exit $$status
 
 # ============================================================================

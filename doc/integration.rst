@@ -267,7 +267,8 @@ thread count, and it is judged by ``signoff`` again.
 
 What repeats and what does not was measured on runs M and R (release 1.0,
 eight threads) and run S (six threads for every stage but detailed
-routing, which the flow pins at eight):
+routing, which the flow then pinned at eight; it pins fourteen from run Z
+on):
 
 - Synthesis, floorplan, grid, scan insertion, global placement, its
   repair and legalization repeated exactly: runs M, R and S placed every

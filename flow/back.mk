@@ -18,8 +18,10 @@ export TYPICAL_LIB_FILES := $(strip $(subst _SS_,_TT_,$(SLOW_LIBS)))
 # ============================================================================
 
 # The detailed router gets a fixed thread count, so its result does not
-# depend on the machine.
-export ROUTE_THREADS ?= 8
+# depend on the machine. Fourteen threads leave one of the machine's 15
+# cores free; the router's memory does not grow with its threads (about
+# 25 GB at 30% of the first iteration at both 8 and 14 threads).
+export ROUTE_THREADS ?= 14
 
 VIEW_DIR      := $(FLOW_DIR)/views
 VIEW_CORNERS  := slow typical fast

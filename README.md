@@ -166,7 +166,7 @@ The project needs these installed tools:
 | `make views` | Hand-off views from the final database into `build/flow/kallavesi_isu/views/`: GDS (after the target checks), LEF abstract read back in a fresh session, logical and physical netlists, SPEF and Liberty per corner, the 1 GHz grade's Liberty per corner (`kallavesi_isu_1ghz_*.lib`), `port_timing.txt` and the grade's `port_timing_1ghz.txt` against each grade's port budgets, SDC per mode (`func`, `shift` and the grade's `func_1ghz`), and the pin order, held to the specification's pin table before it replaces `doc/pin_order.txt`. `make check-abstract ABSTRACT=file` reads back any abstract |
 | `make congestion` | Global route congestion picture |
 | `make -f scripts/analysis.mk` | Clock insertion by sink group, congestion hot-spot nets and slack by stage, from the flow's databases; `ir-split` splits the static drop of a sign-off run between the mesh and the lower layers, and `power-groups` sums its instance power by group |
-| `make signoff` | The flow to GDS, closed at the 1 GHz grade's constraints, the whole `signoff` run of each grade (`signoff/kallavesi_isu.toml`, then `signoff/kallavesi_isu_1ghz.toml`) and the project's own checks (hours, outside CI) |
+| `make signoff` | The flow to GDS, closed at the 1 GHz grade's constraints, the whole `signoff` run of the 900 MHz grade (`signoff/kallavesi_isu.toml`), the project's own checks, then the whole run of the 1 GHz grade (`signoff/kallavesi_isu_1ghz.toml`) on the same database (hours, outside CI) |
 | `make checks` | Scan shift simulation, four-state reset simulation and target checks; the target checks run once with each grade's functional constraints (clock report `build/checks/clock_targets_func.rpt` and `_func_1ghz.rpt`), while shift and reset do not depend on the grade |
 | `make model` | Both Murphi models (outside CI, about six minutes) |
 
