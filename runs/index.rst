@@ -54,6 +54,9 @@ database. A dash marks a figure the run did not reach.
    Y     Global route over       75,806     -23.7     -34.5   -30.4    0        --    --
          capacity; two-pass
          hold repair trial
+   Z     Clean checkout;         75,806     +16.8     0       -24.0    0        0     18,367
+         detailed route; ECO
+         not ended
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -95,4 +98,6 @@ The records are:
   reserves: repair converges at global route, the detailed route slows
 - `run_y.rst <run_y.rst>`_ the current RTL's global route ends over
   capacity under the fill input pins; hold repair in two passes
+- `run_z.rst <run_z.rst>`_ clean-checkout ``make signoff`` of the current
+  RTL with two-pass hold repair and the router on fourteen threads
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

@@ -20,13 +20,11 @@ and the M2 to M7 routing drawn light.*
 The RTL at this commit is **not signed off**. The read pointer of the
 replay queue changed after release 1.0 (block specification, section 2.4,
 commits `2f5de82` and `b6f8ec8`), because release 1.0's RTL misses the
-replay latency target after replay misses (below). No layout of the
-current RTL has been routed in full: run W was stopped in its global
-route stage, run X in its detailed route (records W and X), and in run Y
-the global route stage ended over capacity under the fill input pins
-until hold repair was split into two passes (`1f16d49`); with that change
-the stage was run only as a trial, from the placement of runs X and Y
-(record Y). The sign-off figures below are therefore those of release 1.0
+replay latency target after replay misses (below). Run Z, `make signoff
+RECORD=1` in a clean checkout of `3c85f45`, routed the current RTL with
+no routing violations; its routed ECO, GDS and `signoff` runs had not
+ended at this commit (record Z). Runs W to Y stopped earlier (records W,
+X and Y). The sign-off figures below are therefore those of release 1.0
 (run R) and of run V, both built from the RTL before the change; the
 testbench figures and the stage figures of run X are of the current RTL.
 
@@ -108,13 +106,15 @@ These items are open, each with its cause in the run records:
   (record Y, section 2). With hold repair in two passes (`1f16d49`:
   HB4xp67 delay cells first, only where 500 ps of setup slack stays) the
   trial stage ended within capacity at -23.7 ps setup and -30.4 ps hold at
-  1 GHz on estimates (record Y, section 4). No make has run `1f16d49`. Its
-  detailed route, tried on the trial's database, ended its first two
-  iterations with 41,546 and 10,532 violations (run V: 39,348 and 9,513)
-  but took 53 and 69 minutes for them, where run V's whole route took 77
-  (record Y, section 5); its end, the routed ECO and sign-off are not
-  known. A whole `make signoff` took about six hours in run V and will
-  take longer at `1f16d49`.
+  1 GHz on estimates (record Y, section 4). Run Z, a clean-checkout make
+  of `3c85f45` (`1f16d49` with the router on fourteen threads), ended its
+  global route within capacity at -55.1 ps setup and -30.8 ps hold at
+  1 GHz on estimates, and its detailed route with no violations after
+  eight iterations in 2 h 14 min (41,666 violations after the first;
+  run V: 39,348 in a whole route of 1 h 17 min on eight threads). Its
+  routed ECO started at +16.8 ps setup and -24.0 ps hold at 1 GHz on the
+  extracted routes (record Z). Its routed ECO, GDS and sign-off had not
+  ended at this commit.
 - Congestion: the core between the queue rows and the decision logic west
   of them is the most crowded part of the block in every run (44.4% of
   gcells at 85% or more in run V, 48.7% in run W, 31.7% in run X with its
