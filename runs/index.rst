@@ -54,9 +54,9 @@ database. A dash marks a figure the run did not reach.
    Y     Global route over       75,806     -23.7     -34.5   -30.4    0        --    --
          capacity; two-pass
          hold repair trial
-   Z     Clean checkout;         75,806     +16.8     0       -24.0    0        0     18,367
-         detailed route; ECO
-         not ended
+   Z     Clean checkout, GDS;    75,806     +135.0    0       +11.5    0        0     18,461
+         SIGNOFF FAIL on clock
+         skew and slew
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:

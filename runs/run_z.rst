@@ -158,25 +158,83 @@ on M2 (17,136 of 41,666).
    [INFO ANT-0001] Found 0 pin violations.
    Design area 18367 um^2 57% utilization.
 
-5. Routed ECO
-=============
+5. Routed ECO, threshold stage and GDS
+======================================
 
 On the extracted routes the ECO stage read, before its first round:
 
 .. code-block:: text
 
    eco: before setup wns 16.8 ps tns 0.0 ps, hold wns -24.0 ps, 24 slew and 0 capacitance violations
+   eco: round 1, net net13904: 45 loads split behind 4 buffers
    eco: round 1, 5 nets with slew violations, 4 split buffers
    eco: round 1, 2511 nets rerouted
+   eco: round 1, 0 routing violations
+   eco: after round 1 setup wns 24.0 ps tns 0.0 ps, hold wns 12.0 ps, 0 slew and 0 capacitance violations
+   vt_eco: before setup wns 24.0 ps tns 0.0 ps, hold wns 4.6 ps
+   vt_eco: 0 cells swapped to another threshold
+   final: 44 supply feed points on M9 under 12 bumps
+   Design area 18461 um^2 58% utilization.
 
-So the routed block meets setup at 1 GHz by 16.8 ps before any ECO, 4.2
-ps less than the estimate it was repaired to (run V: 15.2 ps, 8.8 ps
-less). The hold misses are those of the global route stage.
+So the routed block met setup at 1 GHz by 16.8 ps before any ECO, 4.2 ps
+less than the estimate it was repaired to (run V: 15.2 ps, 8.8 ps less).
+One round repaired hold and slew, and no second round was needed. The
+round's reroute of 2,511 nets took 1 h 22 min on fourteen threads, with
+a peak of 42.3 GB, in seven iterations (14,930, 977, 513, 26, 6, 6 and
+0 violations). The threshold stage, which reads the ECO's database in a
+fresh session, found +24.0 ps and nothing to swap; it read hold at
++4.6 ps where the ECO's session read +12.0 ps, and the difference was
+not traced. The ECO's database was written at 19:37, the GDS at 19:47.
 
-6. Not done at this commit
+Routed layout (``scripts/integration_picture.sh`` on the final database
+and GDS):
+
+.. image:: images/run_z_layout.png
+
+6. Sign-off
+===========
+
+The 900 MHz grade's ``signoff`` run, started by the make at 19:47, ended
+at 20:38 in SIGNOFF FAIL on the clock checks:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 3039 s
+         fail port_skew/func/SS/core_clk: 0.061454 ns (at most 0.05555), u_issue_out.iss_group[133]$_DFF_P_/CLK at 0.3614, mean 0.2999; 4 of 1128 port registers over
+         fail slew/func/TT: 64.919 ps (at most 60), u_fill_pass.first_data[1]$_DFF_P_/CLK; 1 of 10848 pins over
+         fail slew/shift/TT: 64.919 ps (at most 60), u_fill_pass.first_data[1]$_DFF_P_/CLK; 1 of 10848 pins over
+   SIGNOFF FAIL kallavesi_isu (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup slack +135.0 ps at SS, hold slack +11.5 ps, 112.26
+mW on the workload, 75,794 cells after synthesis, a die of 32,737 um2,
+1.0006 m of wire, and 6 cycles of replay latency from the bench. Every
+other check passed: lock, size, structure, placement, design, coverage,
+crossings, equivalence, grid, bench, RTL, LVS, macros, power,
+parasitics, electrical, slack, corners, gate simulation, IR, DRC,
+mutants (the four survivors of the verification plan, section 5),
+routing, exceptions, SDC, constrained and goals.
+
+Two clock targets are missed:
+
+- Port registers near the mean clock arrival: four of the 1,128
+  ``core_clk`` port registers lie more than 55.6 ps from the mean at SS,
+  the worst, ``u_issue_out.iss_group[133]``, at +61.5 ps (361.4 ps
+  against a mean of 299.9 ps). The clock tree stage's own report, on
+  placement estimates at 1 GHz, gave these registers -14.5 to +27.2 ps
+  of their mean; what moved them after the tree was not traced.
+- Clock pin slew at TT: one pin, ``u_fill_pass.first_data[1]``, reads
+  64.9 ps against 60 ps, in both modes.
+
+The run's ``--record`` wrote its figures into the clone's
+``runs/signoff.csv``; they are not committed, since the run did not sign
+off.
+
+7. Not done at this commit
 ==========================
 
-The routed ECO's first round was rerouting its 2,511 nets when this
-record was committed; the ECO's end, the threshold stage, the GDS and
-both grades' ``signoff`` runs had not run, and the project's own checks
-had not run on this database.
+The make went on with the project's own checks (the scan shift through
+the eight chains had passed when this record was committed) and then
+the 1 GHz grade's ``signoff`` run; neither had ended. A congestion
+picture of the global route database was started beside the sign-off
+run and stopped by its 20-minute time-out, so this record has none. The
+release bars and the hand-off views were not run.

@@ -8,9 +8,9 @@ groups replay in order, one per cycle, once their fill returns. The 512-bit
 L2 fill bus passes through the block in two register stages on its own
 clock. The block is built flat on ASAP7 at 900 MHz with twelve SRAM macros.
 
-![Routed layout, run R](doc/layout.png)
+![Routed layout, run Z](doc/layout.png)
 
-*Routed block of run R, drawn by `scripts/integration_picture.sh` from its
+*Routed block of run Z, drawn by `scripts/integration_picture.sh` from its
 final database and GDS: the twelve macros outlined and named, the pins on
 their edges by port group, the fill bus corridor between the fill pins,
 and the M2 to M7 routing drawn light.*
@@ -21,39 +21,40 @@ The RTL at this commit is **not signed off**. The read pointer of the
 replay queue changed after release 1.0 (block specification, section 2.4,
 commits `2f5de82` and `b6f8ec8`), because release 1.0's RTL misses the
 replay latency target after replay misses (below). Run Z, `make signoff
-RECORD=1` in a clean checkout of `3c85f45`, routed the current RTL with
-no routing violations; its routed ECO, GDS and `signoff` runs had not
-ended at this commit (record Z). Runs W to Y stopped earlier (records W,
-X and Y). The sign-off figures below are therefore those of release 1.0
-(run R) and of run V, both built from the RTL before the change; the
-testbench figures and the stage figures of run X are of the current RTL.
+RECORD=1` in a clean checkout of `3c85f45`, built the current RTL to a
+GDS, and its 900 MHz `signoff` run ended in **SIGNOFF FAIL** on the clock
+checks: 27 checks passed, and `clocks` failed on four `core_clk` port
+registers up to 61.5 ps from the mean arrival (limit 55.6 ps) and one
+clock pin at 64.9 ps of slew at TT (limit 60 ps) (record Z, section 6).
+The third column gives run Z's figures from that run; the other two
+columns are of release 1.0 (run R) and of run V, both built from the RTL
+before the change.
 
-| Target | Limit | Current RTL (RTL of `b6f8ec8`, run X at `4036059`) | Release 1.0 (run R, `cd63201`, 900 MHz) | 1 GHz grade on release 1.0's RTL (run V, layout at `c2cdbec`) |
+| Target | Limit | Current RTL (RTL of `b6f8ec8`, run Z at `3c85f45`, 900 MHz) | Release 1.0 (run R, `cd63201`, 900 MHz) | 1 GHz grade on release 1.0's RTL (run V, layout at `c2cdbec`) |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C | slack >= 0 | no routed layout; at 1 GHz in run X: +84.0 ps at placement on ideal clocks, +55.7 ps after the clock tree, +5.1 ps on global route estimates after repair, +19.9 ps after the detailed route stage's repair on those estimates (record X) | +0.06 ps, routed and extracted (no margin), `signoff` | +47.8 ps (the same layout at 900 MHz: +158.8 ps) |
-| Hold, FF | slack >= 0 | not routed; -16.6 ps on global route estimates after hold repair to an 8 ps margin (run X; the routed ECO repairs hold) | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
-| Signal slew | <= 320 ps | not built | none over; worst 312.2 ps at SS, `signoff` | none over |
-| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | not routed; after run X's clock tree the `core_clk` port registers lie from -14.5 to +27.2 ps of the mean and the `l2_clk` ones from -6.3 to +21.5 ps (limits 55.6 ps at 900 MHz, 50 ps at 1 GHz) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
-| Starting utilization | 50% | 50.7% at the floorplan of run X (the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
-| Die area at RTL freeze | <= 33,000 um2 | the same frozen outline | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
-| SLVT share | <= 25% of cells | 9.7% at run X's placement | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
-| Static IR drop, bump feed points | <= 2% per rail | not built | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
-| IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | not built | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V |
+| Setup, SS 0.63 V 100 C | slack >= 0 | +135.0 ps at 900 MHz, `signoff` (run Z); +24.0 ps at 1 GHz in the flow's own extracted timing after the routed ECO | +0.06 ps, routed and extracted (no margin), `signoff` | +47.8 ps (the same layout at 900 MHz: +158.8 ps) |
+| Hold, FF | slack >= 0 | +11.5 ps, `signoff` (run Z) | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
+| Signal slew | <= 320 ps | none over, `signoff` electrical check (run Z) | none over; worst 312.2 ps at SS, `signoff` | none over |
+| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | **missed**: one clock pin at 64.9 ps at TT (limit 60); four `core_clk` port registers up to 61.5 ps from the mean at SS (limit 55.6), `signoff` (run Z) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
+| Starting utilization | 50% | 50.7% at the floorplan of run Z (the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
+| Die area at RTL freeze | <= 33,000 um2 | the same frozen outline, 32,737 um2, `signoff` (run Z) | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
+| SLVT share | <= 25% of cells | 9.7% at run Z's placement; the final count of `make checks` had not ended at this commit | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
+| Static IR drop, bump feed points | <= 2% per rail | 1.812% on the worse rail, `signoff` (run Z) | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
+| IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | not measured on run Z | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V |
 | Fill wakeup to replayed group | <= 6 cycles | 6 cycles, the largest latency over the replays that the reference model judged without contention or hold in run `replay_latency` (`make mutants` at `b6f8ec8`, `bench_replay_latency_cycles`); 3 cycles under the conditions of the latency table, including 12 and 40 released queue positions ahead; 6 cycles at most over the twelve runs and 240 seeded runs | misses it: 9 cycles with 12 released queue positions and 37 with 40 after replay misses, where the latency table gives 3 (testbench at `09dbbd7` on the RTL before `2f5de82`); its own testbench judged too few replays to see this | the same RTL as release 1.0 |
 | Throughput | one group per cycle | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles |
-| Withdrawn shapes in netlist and GDS | none | not built | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
-| Cells | about 50,000 planned, 100,000 ceiling | 75,806 after synthesis, 93,649 instances after global route (run X) | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
-| Power on the workload | no limit of its own; it sets the static drop | not built | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
-| Testbench, coverage, mutants, gate simulation | pass | bench, coverage and mutants pass (four mutant survivors, verification plan section 5); gate simulation needs a netlist of the full flow, not run | pass (three mutant survivors), `signoff` | pass |
-| DRC, LVS, routing, equivalence | pass | not built | pass, `signoff` | pass |
-| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V), not from a clean checkout |
+| Withdrawn shapes in netlist and GDS | none | not judged on run Z: `make checks` had not ended at this commit | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
+| Cells | about 50,000 planned, 100,000 ceiling | 75,794 after synthesis counted by `signoff`, 90,874 instances after global route (run Z) | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
+| Power on the workload | no limit of its own; it sets the static drop | 112.26 mW, `signoff` (run Z) | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
+| Testbench, coverage, mutants, gate simulation | pass | pass, `signoff` (run Z; four mutant survivors, verification plan section 5) | pass (three mutant survivors), `signoff` | pass |
+| DRC, LVS, routing, equivalence | pass | pass, `signoff` (run Z) | pass, `signoff` | pass |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `clocks` (run Z, `make signoff` from a clean checkout of `3c85f45`) | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V), not from a clean checkout |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
-views, derated by 10%, and are estimates. Runs X and Y each ran `make
-signoff RECORD=1` in a fresh clone with an empty build folder; each clone
-was moved forward during the run in files of stages that had not started
-(records X and Y). Run Y repeated run X's synthesized netlist, placement
-and clock tree database byte for byte.
+views, derated by 10%, and are estimates. Run Z ran `make signoff
+RECORD=1` in a fresh clone of `3c85f45` with an empty build folder, and
+the clone was not changed during the run; its 1 GHz grade run and the
+project's own checks had not ended at this commit (record Z, section 7).
 
 ## Status
 
@@ -89,7 +90,8 @@ need not repeat exactly from run to run: the cell mirroring at the end of
 placement and of the clock tree stage flipped a few cells differently in
 runs R and S, and the later stages followed (integration notes, section
 8); runs X and Y, at the same thread count, wrote the same databases
-through the clock tree.
+through the clock tree, and run Z, at that count again, flipped one cell
+otherwise at placement (record Z, section 1).
 
 These items are open, each with its cause in the run records:
 
@@ -107,14 +109,17 @@ These items are open, each with its cause in the run records:
   HB4xp67 delay cells first, only where 500 ps of setup slack stays) the
   trial stage ended within capacity at -23.7 ps setup and -30.4 ps hold at
   1 GHz on estimates (record Y, section 4). Run Z, a clean-checkout make
-  of `3c85f45` (`1f16d49` with the router on fourteen threads), ended its
-  global route within capacity at -55.1 ps setup and -30.8 ps hold at
-  1 GHz on estimates, and its detailed route with no violations after
-  eight iterations in 2 h 14 min (41,666 violations after the first;
-  run V: 39,348 in a whole route of 1 h 17 min on eight threads). Its
-  routed ECO started at +16.8 ps setup and -24.0 ps hold at 1 GHz on the
-  extracted routes (record Z). Its routed ECO, GDS and sign-off had not
-  ended at this commit.
+  of `3c85f45` (`1f16d49` with the router on fourteen threads), built the
+  GDS: global route within capacity, detailed route with no violations
+  in 2 h 14 min, one routed ECO round to +24.0 ps setup at 1 GHz. Its
+  900 MHz `signoff` run ended in SIGNOFF FAIL on the clock checks alone:
+  four `core_clk` port registers up to 61.5 ps from the mean arrival at
+  SS (limit 55.6 ps; the clock tree stage had them within -14.5 to +27.2
+  ps on placement estimates) and one clock pin, of
+  `u_fill_pass.first_data[1]`, at 64.9 ps of slew at TT (limit 60 ps)
+  (record Z, section 6). What moved the port registers after the tree is
+  not traced; the fix belongs in the clock tree or routed ECO stages and
+  needs another clean-checkout make of about seven hours.
 - Congestion: the core between the queue rows and the decision logic west
   of them is the most crowded part of the block in every run (44.4% of
   gcells at 85% or more in run V, 48.7% in run W, 31.7% in run X with its
