@@ -229,12 +229,25 @@ The run's ``--record`` wrote its figures into the clone's
 ``runs/signoff.csv``; they are not committed, since the run did not sign
 off.
 
+The make then ran the project's own checks. The scan shift through the
+eight chains, the four-state reset simulation and the target checks with
+the 900 MHz constraints passed:
+
+.. code-block:: text
+
+   PASS scan-shift
+   PASS reset-sim
+   PASS  utilization       50.8% (cells 9668 um2, macros 6554 um2, core 31949 um2), target 50 +- 1
+   PASS  slvt              10153 of 87626 cells SLVT (11.6%) in 6_final.odb, limit 25%
+   PASS  synthesis netlist 1_synth.v names no withdrawn macro
+   PASS  final netlist     6_final.v names no withdrawn macro
+   PASS  gds               238 cells in 6_final.gds, none withdrawn
+
 7. Not done at this commit
 ==========================
 
-The make went on with the project's own checks (the scan shift through
-the eight chains had passed when this record was committed) and then
-the 1 GHz grade's ``signoff`` run; neither had ended. A congestion
+The target checks with the 1 GHz constraints and the 1 GHz grade's
+``signoff`` run had not ended at this commit. A congestion
 picture of the global route database was started beside the sign-off
 run and stopped by its 20-minute time-out, so this record has none. The
 release bars and the hand-off views were not run.

@@ -38,12 +38,12 @@ before the change.
 | Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | **missed**: one clock pin at 64.9 ps at TT (limit 60); four `core_clk` port registers up to 61.5 ps from the mean at SS (limit 55.6), `signoff` (run Z) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
 | Starting utilization | 50% | 50.7% at the floorplan of run Z (the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
 | Die area at RTL freeze | <= 33,000 um2 | the same frozen outline, 32,737 um2, `signoff` (run Z) | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
-| SLVT share | <= 25% of cells | 9.7% at run Z's placement; the final count of `make checks` had not ended at this commit | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
+| SLVT share | <= 25% of cells | 11.6% (10,153 of 87,626 cells), `make checks` (run Z) | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
 | Static IR drop, bump feed points | <= 2% per rail | 1.812% on the worse rail, `signoff` (run Z) | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
 | IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | not measured on run Z | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V |
 | Fill wakeup to replayed group | <= 6 cycles | 6 cycles, the largest latency over the replays that the reference model judged without contention or hold in run `replay_latency` (`make mutants` at `b6f8ec8`, `bench_replay_latency_cycles`); 3 cycles under the conditions of the latency table, including 12 and 40 released queue positions ahead; 6 cycles at most over the twelve runs and 240 seeded runs | misses it: 9 cycles with 12 released queue positions and 37 with 40 after replay misses, where the latency table gives 3 (testbench at `09dbbd7` on the RTL before `2f5de82`); its own testbench judged too few replays to see this | the same RTL as release 1.0 |
 | Throughput | one group per cycle | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles |
-| Withdrawn shapes in netlist and GDS | none | not judged on run Z: `make checks` had not ended at this commit | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS, `make checks` (run Z) | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
 | Cells | about 50,000 planned, 100,000 ceiling | 75,794 after synthesis counted by `signoff`, 90,874 instances after global route (run Z) | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
 | Power on the workload | no limit of its own; it sets the static drop | 112.26 mW, `signoff` (run Z) | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
 | Testbench, coverage, mutants, gate simulation | pass | pass, `signoff` (run Z; four mutant survivors, verification plan section 5) | pass (three mutant survivors), `signoff` | pass |
@@ -54,7 +54,7 @@ Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates. Run Z ran `make signoff
 RECORD=1` in a fresh clone of `3c85f45` with an empty build folder, and
 the clone was not changed during the run; its 1 GHz grade run and the
-project's own checks had not ended at this commit (record Z, section 7).
+1 GHz target checks had not ended at this commit (record Z, section 7).
 
 ## Status
 
