@@ -60,6 +60,9 @@ database. A dash marks a figure the run did not reach.
    AA    Clock tree measured as  75,806     -0.1      -0.1    -40.9    0        0     --
          sign-off does; detailed
          route (trial)
+   AB    Clean checkout of the   75,806     -6.7      -13.9   +10.0    0        0     --
+         mended clock tree;
+         routed ECO round 1
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:
@@ -106,4 +109,6 @@ The records are:
 - `run_aa.rst <run_aa.rst>`_ the port registers measured against the mean
   of all registers, the late ``u_issue_out`` gated tree, far clock sinks
   buffered; a trial through detailed route
+- `run_ab.rst <run_ab.rst>`_ clean-checkout ``make signoff`` of the
+  mended clock tree
 - `checks.rst <checks.rst>`_ own checks seen to fail on bad inputs

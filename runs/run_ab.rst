@@ -1,0 +1,103 @@
+=============================================================
+Run AB: clean-checkout make signoff of the mended clock tree
+=============================================================
+
+Run AB is ``make signoff RECORD=1`` in a fresh clone of ``1e0770f``
+(the clock tree stage of ``391c8fa``, the RTL of ``b6f8ec8``), with its
+``build`` folder linked to an empty folder and the clone unchanged during
+the run. It started at 21:43 on 27 December, with the make's default
+thread counts: six for synthesis to global route, fourteen for the
+detailed router and eight for each ``signoff`` run.
+
+1. Synthesis, placement and clock tree
+======================================
+
+Synthesis ended at 21:52 with 75,806 cells in its statistics, the
+floorplan at 21:53 and placement at 22:24; placement mirrored 29,627
+cells (run Z: 29,626) and ended at +84.0 ps worst setup slack and
++9.6 ps hold, as in runs Z and AA. The clock tree stage ended at 22:39
+with the figures of the AA trial to the tenth: 89,791 instances, setup
++47.3 ps at 1 GHz, hold -4.3 ps, seven far clock sinks buffered (four
+port registers put back), and the worst register clock pin slew 34.1 ps
+at SS:
+
+.. code-block:: text
+
+   cts: setup wns 47.3 ps tns 0.0 ps at slow, hold wns -4.3 ps at fast
+   cts: 89791 instances
+   cts: core_clk at slow has 1128 port registers from -20.7 to +30.8 ps of the mean arrival of its 9788 registers (319.6 ps), limit 50.0 ps
+   cts: core_clk at fast has 1128 port registers from -18.2 to +27.0 ps of the mean arrival of its 9788 registers (188.3 ps), limit 50.0 ps
+   cts: l2_clk at slow has 1059 port registers from -5.2 to +51.4 ps of the mean arrival of its 1060 registers (281.8 ps), limit 111.1 ps
+   cts: worst register clock pin slew 34.1 ps at u_fill_pass.first_data[15]$_DFF_P_/CLK
+
+2. Global route
+===============
+
+Global route ended at 23:24 with no overflow (43.8% of the resources
+used). Its repair gave other figures than the AA trial's, which ran this
+stage on eight threads:
+
+.. code-block:: text
+
+   groute: setup wns -34.0 ps tns -39.7 ps at slow, hold wns -25.3 ps at fast
+   groute: 90862 instances
+   groute: core_clk at slow has 1128 port registers from -35.4 to +49.0 ps of the mean arrival of its 9788 registers (333.6 ps), limit 50.0 ps
+   groute: core_clk at fast has 1128 port registers from -25.4 to +48.3 ps of the mean arrival of its 9788 registers (200.6 ps), limit 50.0 ps
+   groute: l2_clk at slow has 1059 port registers from -22.6 to +57.9 ps of the mean arrival of its 1060 registers (315.4 ps), limit 111.1 ps
+   groute: worst register clock pin slew 41.3 ps at u_fill_pass.first_data[28]$_DFF_P_/CLK
+
+The AA trial's global route had -49.8 ps setup, -37.9 ps hold and the
+latest ``core_clk`` port register at +46.5 ps (SS) and +44.0 ps (FF).
+Here the latest is 2.5 ps later at SS and 4.3 ps later at FF, 1.0 and
+1.7 ps inside the 1 GHz grade's limit of 50 ps on these parasitics.
+
+3. Detailed route
+=================
+
+The detailed route stage started at 23:34. Its repair on the global
+route's parasitics took setup from -34.0 to -1.7 ps at 1 GHz and the 38
+slew violations to none; the router ran two hours (elapsed 2:02:05,
+peak 39.6 GB) through 42,054, 10,156, 9,103, 469, 59, 19, 18, 18 and 0
+violations, with no antenna violation, and wrote ``5_2_route.odb`` at
+01:37. The routed ECO then extracted it and printed, before any change
+of its own:
+
+.. code-block:: text
+
+   eco: before setup wns -0.5 ps tns -0.5 ps, hold wns -14.7 ps, 16 slew and 0 capacitance violations
+   eco: routed: core_clk at slow has 1128 port registers from -31.5 to +50.4 ps of the mean arrival of its 9788 registers (298.9 ps), limit 50.0 ps
+   eco: routed: core_clk at fast has 1128 port registers from -23.2 to +46.7 ps of the mean arrival of its 9788 registers (181.5 ps), limit 50.0 ps
+   eco: routed: l2_clk at slow has 1059 port registers from -9.4 to +62.3 ps of the mean arrival of its 1060 registers (277.1 ps), limit 111.1 ps
+   eco: routed: worst register clock pin slew 41.3 ps at u_history.last[169]$_DFF_P_/CLK
+
+On the flow's own measure the latest ``core_clk`` port register is
++50.4 ps after the mean at SS: inside the 900 MHz limit of 55.6 ps and
+0.4 ps over the 1 GHz grade's 50 ps (the AA trial's routed block:
++44.4 ps). The worst register clock pin slew is 41.3 ps at SS (AA:
+56.8 ps).
+
+4. Routed ECO
+=============
+
+The routed ECO's first round split the loads of three nets over the
+slew limit behind five buffers, left one net to ``repair_design``,
+repaired, and rerouted 2,799 nets with no violations left (1 h 08 min
+in the router, peak 42.8 GB); it wrote ``6_eco.odb`` at 03:00:
+
+.. code-block:: text
+
+   eco: after round 1 setup wns -6.7 ps tns -13.9 ps, hold wns 10.0 ps, 0 slew and 0 capacitance violations
+   eco: round 2, 0 nets with slew violations, 0 split buffers
+   eco: round 2, 370 nets rerouted
+
+These are the flow's own extracted figures at the 1 GHz grade's
+constraints, with the slow and fast corners in one session. The second
+round was rerouting 370 nets at 03:13.
+
+5. Not reached at this writing
+==============================
+
+The second ECO round, the threshold swaps, the final database, the GDS,
+both grades' ``signoff`` runs and the project's checks had not ended
+when this record was written; runs/signoff.csv still holds run V's
+figures.
