@@ -46,6 +46,13 @@ stage on eight threads:
    groute: l2_clk at slow has 1059 port registers from -22.6 to +57.9 ps of the mean arrival of its 1060 registers (315.4 ps), limit 111.1 ps
    groute: worst register clock pin slew 41.3 ps at u_fill_pass.first_data[28]$_DFF_P_/CLK
 
+.. figure:: images/run_ab_groute.png
+   :width: 100%
+
+   Run AB's global route database, drawn by ``scripts/layout_picture.sh``
+   from its ``5_1_groute.odb``: logic cells blue, registers green, clock
+   gates red, the twelve macros grey.
+
 The AA trial's global route had -49.8 ps setup, -37.9 ps hold and the
 latest ``core_clk`` port register at +46.5 ps (SS) and +44.0 ps (FF).
 Here the latest is 2.5 ps later at SS and 4.3 ps later at FF, 1.0 and
@@ -90,14 +97,26 @@ in the router, peak 42.8 GB); it wrote ``6_eco.odb`` at 03:00:
    eco: round 2, 0 nets with slew violations, 0 split buffers
    eco: round 2, 370 nets rerouted
 
+The second round rerouted 370 nets with no violations left and wrote
+``6_eco.odb`` at 04:10:
+
+.. code-block:: text
+
+   eco: after round 2 setup wns -4.2 ps tns -6.6 ps, hold wns 11.5 ps, 0 slew and 0 capacitance violations
+   eco: core_clk at slow has 1128 port registers from -31.8 to +50.2 ps of the mean arrival of its 9788 registers (299.2 ps), limit 50.0 ps
+   eco: core_clk at fast has 1128 port registers from -23.3 to +45.8 ps of the mean arrival of its 9788 registers (181.6 ps), limit 50.0 ps
+   eco: l2_clk at slow has 1059 port registers from -9.3 to +62.5 ps of the mean arrival of its 1060 registers (277.3 ps), limit 111.1 ps
+   eco: worst register clock pin slew 42.0 ps at u_history.last[169]$_DFF_P_/CLK
+
 These are the flow's own extracted figures at the 1 GHz grade's
-constraints, with the slow and fast corners in one session. The second
-round was rerouting 370 nets at 03:13.
+constraints, with the slow and fast corners in one session. Setup at
+1 GHz ends 4.2 ps short (run Z: +24.0 ps), which leaves the 900 MHz
+grade about 107 ps; the latest ``core_clk`` port register stands 0.2 ps
+over the 1 GHz grade's limit and 5.4 ps inside the 900 MHz one.
 
 5. Not reached at this writing
 ==============================
 
-The second ECO round, the threshold swaps, the final database, the GDS,
-both grades' ``signoff`` runs and the project's checks had not ended
+The threshold swaps, the final database, the GDS, both grades' ``signoff`` runs and the project's checks had not ended
 when this record was written; runs/signoff.csv still holds run V's
 figures.
