@@ -60,9 +60,9 @@ database. A dash marks a figure the run did not reach.
    AA    Clock tree measured as  75,806     -0.1      -0.1    -40.9    0        0     --
          sign-off does; detailed
          route (trial)
-   AB    Clean checkout of the   75,806     -6.7      -13.9   +10.0    0        0     --
-         mended clock tree;
-         routed ECO round 1
+   AB    Clean checkout, GDS;    75,806     +106.8    0       +11.5    0        0     18,341
+         SIGNOFF PASS at
+         900 MHz
    ===== ======================= ========== ========= ======= ======== ======== ===== ==========
 
 The records are:

@@ -112,11 +112,56 @@ These are the flow's own extracted figures at the 1 GHz grade's
 constraints, with the slow and fast corners in one session. Setup at
 1 GHz ends 4.2 ps short (run Z: +24.0 ps), which leaves the 900 MHz
 grade about 107 ps; the latest ``core_clk`` port register stands 0.2 ps
-over the 1 GHz grade's limit and 5.4 ps inside the 900 MHz one.
+over the 1 GHz grade's limit and 5.4 ps inside the 900 MHz one
 
-5. Not reached at this writing
+5. Threshold swaps, final database and GDS
+==========================================
+
+The threshold swap stage found two failing endpoints at 1 GHz and
+swapped no cell (setup -4.2 ps, hold +4.6 ps on its own extraction); the
+final database and a GDS of 169,105,984 bytes were written at 04:19 and
+04:20, with 44 supply feed points on M9 under 12 bumps.
+
+6. Sign-off of the 900 MHz grade
+================================
+
+The 900 MHz ``signoff`` run started at about 04:20 and ended at 05:06
+in ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2645 s
+   SIGNOFF PASS kallavesi_isu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Run AB at 900 MHz, from ``signoff``'s report
+
+   ====================================== ==========================================
+   Figure                                 Value
+   ====================================== ==========================================
+   Setup slack, SS                        +106.8 ps (run Z: +135.0 ps)
+   Hold slack, FF                         +11.5 ps (SS +25.8 ps, TT +19.4 ps)
+   ``core_clk`` port registers from the   50.2 ps at SS (``iss_group[128]``), 45.6
+   mean (limit 55.55 ps)                  at TT, 45.8 at FF; 0 of 1,128 over
+   ``l2_clk`` port registers (limit       62.5 ps at SS
+   111.1 ps)
+   Register clock pin slew, TT (limit     35.7 ps (``u_history.last[169]``)
+   60 ps)
+   Static IR drop                         1.872%
+   Power on the workload                  112.42 mW
+   Cells after synthesis, placed at the   75,794; 87,776
+   end
+   Replay latency figure                  6 cycles
+   DRC and router violations              0 and 0
+   ====================================== ==========================================
+
+``--record`` wrote the run's figures to runs/signoff.csv, which this
+commit carries unchanged from the run's clone.
+
+7. Not reached at this writing
 ==============================
 
-The threshold swaps, the final database, the GDS, both grades' ``signoff`` runs and the project's checks had not ended
-when this record was written; runs/signoff.csv still holds run V's
-figures.
+The project's own checks (``make checks``) and the 1 GHz grade's
+``signoff`` run had started and not ended when this record was written.
+On the flow's own measure the 1 GHz grade's setup is 4.2 ps short and
+the latest ``core_clk`` port register 0.2 ps over its 50 ps limit
+(section 4), so those items of the 1 GHz grade are expected to miss.

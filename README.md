@@ -17,41 +17,38 @@ and the M2 to M7 routing drawn light.*
 
 ## Targets and results
 
-The RTL at this commit is **not signed off**. The read pointer of the
-replay queue changed after release 1.0 (block specification, section 2.4,
-commits `2f5de82` and `b6f8ec8`), because release 1.0's RTL misses the
-replay latency target after replay misses (below). Run Z, `make signoff
-RECORD=1` in a clean checkout of `3c85f45`, built the current RTL to a
-GDS, and its 900 MHz `signoff` run ended in **SIGNOFF FAIL** on the clock
-checks: 27 checks passed, and `clocks` failed on four `core_clk` port
-registers up to 61.5 ps from the mean arrival (limit 55.6 ps) and one
-clock pin at 64.9 ps of slew at TT (limit 60 ps) (record Z, section 6).
-The third column gives run Z's figures from that run; the other two
-columns are of release 1.0 (run R) and of run V, both built from the RTL
-before the change. The clock tree stage now measures the port registers
-as sign-off does and buffers far clock sinks (`391c8fa`, record AA);
-that flow has been run through detailed route only, as a trial, and is
-not signed off.
+The RTL at this commit is **signed off at 900 MHz**: run AB, `make
+signoff RECORD=1` in a fresh clone of `1e0770f` with an empty build
+folder, built the current RTL (read pointer of the replay queue changed
+after release 1.0, block specification, section 2.4, commits `2f5de82`
+and `b6f8ec8`) with the clock tree stage of `391c8fa` to a GDS, and its
+900 MHz `signoff` run ended in **SIGNOFF PASS** (record AB, section 6).
+The project's own checks and the 1 GHz grade's run of that make had not
+ended at this commit (record AB, section 7). The third column gives run
+AB's figures where its 900 MHz `signoff` run measured them, and run Z's
+(`3c85f45`, the same RTL) where marked; the other two columns are of
+release 1.0 (run R) and of run V, both built from the RTL before the
+change. Release 1.1 is not made yet (Releases, below).
 
-| Target | Limit | Current RTL (RTL of `b6f8ec8`, run Z at `3c85f45`, 900 MHz) | Release 1.0 (run R, `cd63201`, 900 MHz) | 1 GHz grade on release 1.0's RTL (run V, layout at `c2cdbec`) |
+| Target | Limit | Current RTL (RTL of `b6f8ec8`, run AB at `1e0770f`, 900 MHz) | Release 1.0 (run R, `cd63201`, 900 MHz) | 1 GHz grade on release 1.0's RTL (run V, layout at `c2cdbec`) |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C | slack >= 0 | +135.0 ps at 900 MHz, `signoff` (run Z); +24.0 ps at 1 GHz in the flow's own extracted timing after the routed ECO | +0.06 ps, routed and extracted (no margin), `signoff` | +47.8 ps (the same layout at 900 MHz: +158.8 ps) |
-| Hold, FF | slack >= 0 | +11.5 ps, `signoff` (run Z) | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
-| Signal slew | <= 320 ps | none over, `signoff` electrical check (run Z) | none over; worst 312.2 ps at SS, `signoff` | none over |
-| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | **missed**: one clock pin at 64.9 ps at TT (limit 60); four `core_clk` port registers up to 61.5 ps from the mean at SS (limit 55.6), `signoff` (run Z) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
+| Setup, SS 0.63 V 100 C | slack >= 0 | +106.8 ps at 900 MHz, `signoff` (run AB); -4.2 ps at 1 GHz in the flow's own extracted timing after the routed ECO | +0.06 ps, routed and extracted (no margin), `signoff` | +47.8 ps (the same layout at 900 MHz: +158.8 ps) |
+| Hold, FF | slack >= 0 | +11.5 ps, `signoff` (run AB) | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
+| Signal slew | <= 320 ps | none over, `signoff` electrical check (run AB) | none over; worst 312.2 ps at SS, `signoff` | none over |
+| Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | met: clock pin slew 35.7 ps at TT (limit 60); `core_clk` port registers within 50.2 ps of the mean at SS (limit 55.6) and `l2_clk` within 62.5 ps (limit 111.1); port buffers pass, `signoff` (run AB) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
 | Starting utilization | 50% | 50.7% at the floorplan of run Z (the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
-| Die area at RTL freeze | <= 33,000 um2 | the same frozen outline, 32,737 um2, `signoff` (run Z) | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
+| Die area at RTL freeze | <= 33,000 um2 | the same frozen outline, 32,737 um2, `signoff` (run AB) | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
 | SLVT share | <= 25% of cells | 11.6% (10,153 of 87,626 cells), `make checks` (run Z) | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
-| Static IR drop, bump feed points | <= 2% per rail | 1.812% on the worse rail, `signoff` (run Z) | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
+| Static IR drop, bump feed points | <= 2% per rail | 1.872%, `signoff` (run AB) | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
 | IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | not measured on run Z | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V |
 | Fill wakeup to replayed group | <= 6 cycles | 6 cycles, the largest latency over the replays that the reference model judged without contention or hold in run `replay_latency` (`make mutants` at `b6f8ec8`, `bench_replay_latency_cycles`); 3 cycles under the conditions of the latency table, including 12 and 40 released queue positions ahead; 6 cycles at most over the twelve runs, 240 seeded runs and 192 runs from random starts at 900 MHz and 1 GHz (testbench at `a83fd69`, rebank note, section 3) | misses it: 9 cycles with 12 released queue positions and 37 with 40 after replay misses, where the latency table gives 3 (testbench at `09dbbd7` on the RTL before `2f5de82`); its own testbench judged too few replays to see this | the same RTL as release 1.0 |
 | Throughput | one group per cycle | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles |
 | Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS, `make checks` (run Z) | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
-| Cells | about 50,000 planned, 100,000 ceiling | 75,794 after synthesis counted by `signoff`, 90,874 instances after global route (run Z) | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
-| Power on the workload | no limit of its own; it sets the static drop | 112.26 mW, `signoff` (run Z) | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
-| Testbench, coverage, mutants, gate simulation | pass | pass, `signoff` (run Z; four mutant survivors, verification plan section 5) | pass (three mutant survivors), `signoff` | pass |
-| DRC, LVS, routing, equivalence | pass | pass, `signoff` (run Z) | pass, `signoff` | pass |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `clocks` (run Z, `make signoff` from a clean checkout of `3c85f45`) | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V), not from a clean checkout |
+| Cells | about 50,000 planned, 100,000 ceiling | 75,794 after synthesis counted by `signoff`, 87,776 placed at the end (run AB) | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
+| Power on the workload | no limit of its own; it sets the static drop | 112.42 mW, `signoff` (run AB) | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
+| Testbench, coverage, mutants, gate simulation | pass | pass, `signoff` (run AB; mutant survivors listed in the verification plan, section 5) | pass (three mutant survivors), `signoff` | pass |
+| DRC, LVS, routing, equivalence | pass | pass, `signoff` (run AB) | pass, `signoff` | pass |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at 900 MHz (run AB, `make signoff RECORD=1` from a clean checkout of `1e0770f`) | SIGNOFF PASS, `signoff --record` | SIGNOFF PASS for both grades in `make signoff` (run V), not from a clean checkout |
 
 Figures that depend on the SRAM macros rest on their typical-only timing
 views, derated by 10%, and are estimates. Run Z ran `make signoff
@@ -82,10 +79,11 @@ from a clean checkout ended in `SIGNOFF PASS`, `signoff --release` passed
 every release bar, and `make views` built the hand-off views (record R).
 Its RTL misses the replay latency target after replay misses (the targets
 table above), so release 1.0 does not meet the requirements and must be
-replaced. Release 1.1, with the changed read pointer, is not made: it
-needs one `make signoff` from a clean checkout at one commit that ends in
-`SIGNOFF PASS` for the 900 MHz configuration, then `--release`, `make
-views` and CI at that commit. The 1 GHz grade is judged on the same
+replaced. Release 1.1, with the changed read pointer, is not made. Its
+`make signoff` from a clean checkout of one commit (`1e0770f`, run AB)
+ended in `SIGNOFF PASS` for the 900 MHz configuration; `--release`,
+`make views` and CI at the commit that carries run AB's
+runs/signoff.csv remain. The 1 GHz grade is judged on the same
 database and stays open wherever it fails.
 
 The flow closes the block at the 1 GHz grade's constraints. Its results
@@ -98,41 +96,24 @@ otherwise at placement (record Z, section 1).
 
 These items are open, each with its cause in the run records:
 
-- Sign-off of the current RTL. Run Z, a clean-checkout make of `3c85f45`,
-  built the GDS (global route within capacity, detailed route with no
-  violations in 2 h 14 min, one routed ECO round to +24.0 ps setup at
-  1 GHz), and its 900 MHz `signoff` run ended in SIGNOFF FAIL on the
-  clock checks alone: four `core_clk` port registers up to 61.5 ps from
-  the mean arrival at SS (limit 55.6 ps) and one clock pin, of
-  `u_fill_pass.first_data[1]`, at 64.9 ps of slew at TT (limit 60 ps)
-  (record Z, section 6). Record AA traces both on the same placement.
-  The clock tree stage had judged the port registers against their own
-  mean, where sign-off counts from the mean of all registers; measured
-  that way the tree put them from -4.8 to +33.6 ps at SS on placement
-  estimates. The late ones are `u_issue_out`'s, below one ICGx1 whose
-  tree has upper nets of about 100 um, and `first_data[1]` hung 61.5 um
-  from its leaf buffer. From `391c8fa` the stage measures as sign-off
-  does, starts no port register branch on a clock gate's output, and
-  gives a register more than 30 um from its clock buffer a buffer of its
-  own; its trial tree ends at -20.7 to +30.8 ps at SS (limit 50 ps at
-  1 GHz), and the trial's global route at -35.7 to +46.5 ps at SS and
-  -25.5 to +44.0 ps at FF on the global route's parasitics. Routed
-  with no violations and extracted, before the routed ECO, the flow's
-  own measure puts them within 44.4 ps of the mean at SS and FF (limit
-  55.6 ps at 900 MHz, 50 ps at 1 GHz), with the worst register clock pin
-  slew 56.8 ps at SS, where sign-off judges it at TT. `signoff run
-  --only clocks` of both grades on that routed database passed: port
-  registers within 44.4 ps of the mean at SS, TT and FF, clock pin slew
-  49.96 ps at TT (record AA, sections 3 to 5). The trial's routed ECO,
-  GDS and a whole sign-off run are not done; the `u_issue_out` gated
-  tree keeps its long upper nets (record AA, section 6). A sign-off needs another clean-checkout
-  make of about seven hours. Earlier runs' causes: with the global route
-  reserves of runs F to W (0.50 on M2, 0.35 on M3, 0.25 above) repair on
-  the route's estimates did not converge (record W; record X, section
-  3.1); run X's smaller reserves slowed the detailed route (record X,
-  section 4); run Y's global route ended over capacity under the fill
-  input pins until hold repair ran in two passes (record Y, sections 2
-  and 4).
+- Release 1.1 of the current RTL. Run AB's 900 MHz `signoff` run ended
+  in SIGNOFF PASS (record AB, section 6); `signoff --release`, `make
+  views` and CI at the commit that carries its runs/signoff.csv are not
+  done. The project's own checks and the 1 GHz grade's run of that make
+  had not ended at this commit.
+- 1 GHz grade of the current RTL: on the flow's own extracted measure
+  run AB ends 4.2 ps short of setup at 1 GHz and puts the latest
+  `core_clk` port register 50.2 ps after the mean at SS, 0.2 ps over
+  the grade's 50 ps limit (record AB, section 4); the grade's `signoff`
+  run of run AB had not ended at this commit. The `u_issue_out` gated
+  tree keeps its long upper nets (record AA, section 6). Earlier runs'
+  causes: with the global route reserves of runs F to W (0.50 on M2,
+  0.35 on M3, 0.25 above) repair on the route's estimates did not
+  converge (record W; record X, section 3.1); run X's smaller reserves
+  slowed the detailed route (record X, section 4); run Y's global route
+  ended over capacity under the fill input pins until hold repair ran in
+  two passes (record Y, sections 2 and 4); run Z's sign-off failed on
+  clock port skew and clock pin slew, traced in record AA.
 - Congestion: the core between the queue rows and the decision logic west
   of them is the most crowded part of the block in every run (44.4% of
   gcells at 85% or more in run V, 48.7% in run W, 31.7% in run X with its
