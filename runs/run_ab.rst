@@ -157,11 +157,27 @@ in ``SIGNOFF PASS``:
 ``--record`` wrote the run's figures to runs/signoff.csv, which this
 commit carries unchanged from the run's clone.
 
-7. Not reached at this writing
-==============================
+7. The project's checks, and what was not reached
+=================================================
 
-The project's own checks (``make checks``) and the 1 GHz grade's
-``signoff`` run had started and not ended when this record was written.
-On the flow's own measure the 1 GHz grade's setup is 4.2 ps short and
-the latest ``core_clk`` port register 0.2 ps over its 50 ps limit
-(section 4), so those items of the 1 GHz grade are expected to miss.
+``make checks`` in the same make passed: scan shift through all eight
+chains (10,844 scan flops, all on chains), the four-state reset
+simulation of both domains, and the target checks:
+
+.. code-block:: text
+
+   PASS scan-shift
+   PASS reset-sim
+   PASS  utilization       50.8% (cells 9668 um2, macros 6554 um2, core 31949 um2), target 50 +- 1
+   PASS  slvt              10272 of 87776 cells SLVT (11.7%) in 6_final.odb, limit 25%
+   PASS  synthesis netlist 1_synth.v names no withdrawn macro
+   PASS  final netlist     6_final.v names no withdrawn macro
+   PASS  gds               239 cells in 6_final.gds, none withdrawn
+   PASS check-targets
+
+The 1 GHz grade's ``signoff`` run had started and not ended when this
+record was written, and its rows of runs/signoff.csv still hold run V's
+figures. On the flow's own measure the 1 GHz grade's setup is 4.2 ps
+short and the latest ``core_clk`` port register 0.2 ps over its 50 ps
+limit (section 4), so those items of the 1 GHz grade are expected to
+miss.

@@ -23,8 +23,8 @@ folder, built the current RTL (read pointer of the replay queue changed
 after release 1.0, block specification, section 2.4, commits `2f5de82`
 and `b6f8ec8`) with the clock tree stage of `391c8fa` to a GDS, and its
 900 MHz `signoff` run ended in **SIGNOFF PASS** (record AB, section 6).
-The project's own checks and the 1 GHz grade's run of that make had not
-ended at this commit (record AB, section 7). The third column gives run
+The project's own checks of that make passed; its 1 GHz grade's run had
+not ended at this commit (record AB, section 7). The third column gives run
 AB's figures where its 900 MHz `signoff` run measured them, and run Z's
 (`3c85f45`, the same RTL) where marked; the other two columns are of
 release 1.0 (run R) and of run V, both built from the RTL before the
@@ -36,14 +36,14 @@ change. Release 1.1 is not made yet (Releases, below).
 | Hold, FF | slack >= 0 | +11.5 ps, `signoff` (run AB) | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
 | Signal slew | <= 320 ps | none over, `signoff` electrical check (run AB) | none over; worst 312.2 ps at SS, `signoff` | none over |
 | Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | met: clock pin slew 35.7 ps at TT (limit 60); `core_clk` port registers within 50.2 ps of the mean at SS (limit 55.6) and `l2_clk` within 62.5 ps (limit 111.1); port buffers pass, `signoff` (run AB) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
-| Starting utilization | 50% | 50.7% at the floorplan of run Z (the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
+| Starting utilization | 50% | 50.8% at the floorplan (cells 9,668 um2 of synthesis), `make checks` (run AB; the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
 | Die area at RTL freeze | <= 33,000 um2 | the same frozen outline, 32,737 um2, `signoff` (run AB) | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
-| SLVT share | <= 25% of cells | 11.6% (10,153 of 87,626 cells), `make checks` (run Z) | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
+| SLVT share | <= 25% of cells | 11.7% (10,272 of 87,776 cells), `make checks` (run AB) | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
 | Static IR drop, bump feed points | <= 2% per rail | 1.872%, `signoff` (run AB) | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
 | IR split (block specification, section 5.4) | mesh <= 0.8%, lower layers <= 1.2% | not measured on run Z | mesh 0.822% VDD, 1.059% VSS (over); lower layers 0.729%, 0.746%, `make -f scripts/analysis.mk ir-split` at `517021c` | not measured on run V |
 | Fill wakeup to replayed group | <= 6 cycles | 6 cycles, the largest latency over the replays that the reference model judged without contention or hold in run `replay_latency` (`make mutants` at `b6f8ec8`, `bench_replay_latency_cycles`); 3 cycles under the conditions of the latency table, including 12 and 40 released queue positions ahead; 6 cycles at most over the twelve runs, 240 seeded runs and 192 runs from random starts at 900 MHz and 1 GHz (testbench at `a83fd69`, rebank note, section 3) | misses it: 9 cycles with 12 released queue positions and 37 with 40 after replay misses, where the latency table gives 3 (testbench at `09dbbd7` on the RTL before `2f5de82`); its own testbench judged too few replays to see this | the same RTL as release 1.0 |
 | Throughput | one group per cycle | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles, testbench `workload` | 100 groups per 100 cycles |
-| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS, `make checks` (run Z) | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
+| Withdrawn shapes in netlist and GDS | none | none in the synthesized and final netlists or the GDS, `make checks` (run AB) | none in the synthesized and final netlists or the GDS, `make checks` | none in the synthesized and final netlists or the GDS, `make checks` |
 | Cells | about 50,000 planned, 100,000 ceiling | 75,794 after synthesis counted by `signoff`, 87,776 placed at the end (run AB) | 73,196 after synthesis, 83,788 placed at the end | 73,184 counted by `signoff` after synthesis, 90,462 placed at the end |
 | Power on the workload | no limit of its own; it sets the static drop | 112.42 mW, `signoff` (run AB) | 112.47 mW, `signoff` | 121.88 mW (900 MHz: 113.85 mW) |
 | Testbench, coverage, mutants, gate simulation | pass | pass, `signoff` (run AB; mutant survivors listed in the verification plan, section 5) | pass (three mutant survivors), `signoff` | pass |
@@ -99,8 +99,7 @@ These items are open, each with its cause in the run records:
 - Release 1.1 of the current RTL. Run AB's 900 MHz `signoff` run ended
   in SIGNOFF PASS (record AB, section 6); `signoff --release`, `make
   views` and CI at the commit that carries its runs/signoff.csv are not
-  done. The project's own checks and the 1 GHz grade's run of that make
-  had not ended at this commit.
+  done.
 - 1 GHz grade of the current RTL: on the flow's own extracted measure
   run AB ends 4.2 ps short of setup at 1 GHz and puts the latest
   `core_clk` port register 50.2 ps after the mean at SS, 0.2 ps over
