@@ -36,7 +36,7 @@ change. Release 1.1 is not made yet (Releases, below).
 | Hold, FF | slack >= 0 | +11.5 ps, `signoff` (run AB) | +4.4 ps, `signoff` | +14.4 ps (+30.2 ps at SS) |
 | Signal slew | <= 320 ps | none over, `signoff` electrical check (run AB) | none over; worst 312.2 ps at SS, `signoff` | none over |
 | Clock pin slew, port registers near the mean clock arrival, port buffers | as specified | met: clock pin slew 35.7 ps at TT (limit 60); `core_clk` port registers within 50.2 ps of the mean at SS (limit 55.6) and `l2_clk` within 62.5 ps (limit 111.1); port buffers pass, `signoff` (run AB) | clock pin slew 30.6 ps at TT (limit 60); port registers within 33.7 ps of the mean (`core_clk`, SS, limit 55.6) and 18.4 ps (`l2_clk`); port buffers pass, `signoff` | clock pin slew 38.8 ps at TT; port registers within 44.3 ps of the mean (limit 50 at 1 GHz); port buffers pass |
-| Starting utilization | 50% | 50.8% at the floorplan (cells 9,668 um2 of synthesis), `make checks` (run AB; the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
+| Starting utilization | 50% | 50.8% at the floorplan (cells 9,668 um2 in the floorplan database), `make checks` (run AB; the floorplan check allows 49% to 51%) | 50.0% at the floorplan, `make checks` | 50.0%, the same floorplan |
 | Die area at RTL freeze | <= 33,000 um2 | the same frozen outline, 32,737 um2, `signoff` (run AB) | 32,736.5 um2 (213.462 x 153.36 um, frozen), `signoff` and floorplan check | the same outline |
 | SLVT share | <= 25% of cells | 11.7% (10,272 of 87,776 cells), `make checks` (run AB) | 7.5% (6,262 of 83,788 cells), `make checks` | 9.6% (8,719 of 90,462 cells), `make checks` |
 | Static IR drop, bump feed points | <= 2% per rail | 1.872%, `signoff` (run AB) | 1.551% VDD, 1.805% VSS, `signoff` | 1.959% VDD, 1.987% VSS (900 MHz: 1.806%, 1.836%) |
